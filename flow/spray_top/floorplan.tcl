@@ -56,30 +56,37 @@ foreach index {0 1 2 3 4 5 6 7} {
   place_edge_pins [descriptor_edge_pins ing$index tmd$index] $edge {M4 M6} $y [expr {$y + $tile_height}]
 }
 
-# north edge
-# Scan and egress state lie west, the remote loads east and the cell bus over the spine.
-# The credit returns stand on both sides of the clocks in the middle of the cell bus, the
-# west tiles' lanes to the west, because their registers drive tile pins down the whole
-# spine. Each credit-return lane keeps its bits together.
-set cellbus_in [bus_bits cb_in_data 0 1023]
+# north and south edges
+# Each cell-bus bit has its input pin over its output pin on M7, so that the bus runs straight
+# down the die on M7 over the tiles. The first layout spread the bus among the other pins of
+# each edge, and every bit then needed a horizontal jog that only the bands and channels
+# could take. The other pins lie on M5 between them: egress state west, the remote loads east,
+# and over the spine scan, resets and the credit returns on both sides of the clocks, the west
+# tiles' lanes to the west. Each credit-return lane keeps its bits together.
+set span_low $margin
+set span_high [expr {$die_width - $margin}]
+set cellbus_in [concat [bus_bits cb_in_data 0 511] cb_in_valid [bus_bits cb_in_data 512 1023]]
+set cellbus_out [concat [bus_bits cb_out_data 0 511] cb_out_valid [bus_bits cb_out_data 512 1023]]
+place_edge_pins $cellbus_in north {M7} $span_low $span_high
+place_edge_pins $cellbus_out south {M7} $span_low $span_high
+
+set spine_low [expr {$west_x + $tile_width}]
+set spine_high [expr {$spine_low + $spine}]
 set credit_returns {}
 for {set lane 0} {$lane < 16} {incr lane} {
   lappend credit_returns ucr_valid\[$lane\] {*}[bus_bits ucr_uplink [expr {6 * $lane}] [expr {6 * $lane + 5}]] \
     {*}[bus_bits ucr_bytes [expr {14 * $lane}] [expr {14 * $lane + 13}]]
 }
-set north_pins [concat scan_en [bus_bits scan_in 0 51] [bus_bits quadrant_id 0 1] rst_core_n \
-  [bus_bits egs_occupancy 0 255] [bus_bits egs_credit 0 255] \
-  [lrange $cellbus_in 0 511] [lrange $credit_returns 0 167] clk_core tm_clk tm_rst_n cb_in_valid \
-  [lrange $credit_returns 168 end] [lrange $cellbus_in 512 1023] [bus_bits rl_load 0 191]]
-place_edge_pins $north_pins north {M5 M7} $margin [expr {$die_width - $margin}]
+place_edge_pins [concat [bus_bits egs_occupancy 0 255] [bus_bits egs_credit 0 255]] north {M5} \
+  $span_low $spine_low
+place_edge_pins [concat scan_en [bus_bits scan_in 0 51] [bus_bits quadrant_id 0 1] rst_core_n \
+  [lrange $credit_returns 0 167] clk_core tm_clk tm_rst_n [lrange $credit_returns 168 end]] north {M5} \
+  $spine_low $spine_high
+place_edge_pins [bus_bits rl_load 0 191] north {M5} $spine_high $span_high
 
-# south edge
-# The top's own chains end in the south band and at the row registers of the spine, so
-# their outputs sit at the middle of the edge.
-set cellbus_out [bus_bits cb_out_data 0 1023]
-set south_pins [concat [bus_bits scan_out 0 47] [lrange $cellbus_out 0 511] [bus_bits scan_out 48 51] \
-  cb_out_valid [lrange $cellbus_out 512 1023]]
-place_edge_pins $south_pins south {M5 M7} $margin [expr {$die_width - $margin}]
+# The top's own chains end in the south band and at the row registers of the spine, and the
+# tiles' chains at their spine edges, so every scan output stands under the spine.
+place_edge_pins [bus_bits scan_out 0 51] south {M5} $spine_low $spine_high
 
 check_pins_placed
 
@@ -193,3 +200,15 @@ proc segment_gates {stage rows} {
 
 segment_gates 1 [list [lindex $rows end-12]]
 segment_gates 2 [list [lindex $rows 8]]
+
+# port buffers
+# Each is fixed at one size in the nearest free place to its pin, one or two to a row of the
+# edge strips, and its port net is kept from later buffering. The clocks are read first, so
+# that their ports stay unbuffered for the trunks.
+source flow/lib/port_buffers.tcl
+read_constraints $func_sdc
+buffer_ports -buffer_cell BUFx4f_ASAP7_75t_R
+set tap_distance 25.0
+set site_dbu [[lindex [[ord::get_db_block] getRows] 0] getSpacing]
+place_port_buffers [[[ord::get_db] findMaster $tap_master] getWidth] \
+  [expr {int($tap_distance / $site_width) * $site_dbu}]
