@@ -71,8 +71,6 @@ proc segment_place {segment x width site} {
 }
 
 proc place_port_buffers {tap_width tap_pitch} {
-  # supplies first, since global_connect passes over cells that are kept from change
-  connect_supplies
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSpacing]
   set space [row_space $tap_width $tap_pitch]
@@ -148,7 +146,6 @@ proc place_port_buffers {tap_width tap_pitch} {
     $buffer setOrient [$row getOrient]
     $buffer setLocation $place $row_y
     $buffer setPlacementStatus FIRM
-    $buffer setDoNotTouch 1
     $net setDoNotTouch 1
     incr placed
   }

@@ -202,9 +202,9 @@ segment_gates 1 [list [lindex $rows end-12]]
 segment_gates 2 [list [lindex $rows 8]]
 
 # port buffers
-# Each is fixed at one size in the nearest free place to its pin, one or two to a row of the
-# edge strips, and its port net is kept from later buffering. The clocks are read first, so
-# that their ports stay unbuffered for the trunks.
+# Each is fixed in the nearest free place to its pin, one or two to a row of the edge strips,
+# and its port net is kept from later buffering. The clocks are read first, so that their
+# ports stay unbuffered for the trunks.
 source flow/lib/port_buffers.tcl
 read_constraints $func_sdc
 buffer_ports -buffer_cell BUFx4f_ASAP7_75t_R
