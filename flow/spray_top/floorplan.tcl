@@ -57,36 +57,38 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 
 # north and south edges
-# Each cell-bus bit has its input pin over its output pin on M7, so that the bus runs straight
-# down the die on M7 over the tiles. The first layout spread the bus among the other pins of
-# each edge, and every bit then needed a horizontal jog that only the bands and channels
-# could take. The other pins lie on M5 between them: egress state west, the remote loads east,
-# and over the spine scan, resets and the credit returns on both sides of the clocks, the west
-# tiles' lanes to the west. Each credit-return lane keeps its bits together.
-set span_low $margin
-set span_high [expr {$die_width - $margin}]
-set cellbus_in [concat [bus_bits cb_in_data 0 511] cb_in_valid [bus_bits cb_in_data 512 1023]]
-set cellbus_out [concat [bus_bits cb_out_data 0 511] cb_out_valid [bus_bits cb_out_data 512 1023]]
-place_edge_pins $cellbus_in north {M7} $span_low $span_high
-place_edge_pins $cellbus_out south {M7} $span_low $span_high
-
+# The cell bus runs straight down the spine, each bit's input pin over its output pin, on M5
+# and M7 in turn, so that its repeaters find rows under their wires. Spread over the whole
+# width, it crossed the tiles on M7, and its repeaters crowded into the channels, which
+# overflowed M7 above them. Beside the bus stand the scan inputs and the west tiles' credit
+# returns to the west and the east tiles' credit returns to the east, each lane's bits
+# together, with the egress state further west and the remote loads further east. The clock
+# pins are in the middle of the bus.
 set spine_low [expr {$west_x + $tile_width}]
 set spine_high [expr {$spine_low + $spine}]
+set beside 30.0
+set span_low $margin
+set span_high [expr {$die_width - $margin}]
 set credit_returns {}
 for {set lane 0} {$lane < 16} {incr lane} {
   lappend credit_returns ucr_valid\[$lane\] {*}[bus_bits ucr_uplink [expr {6 * $lane}] [expr {6 * $lane + 5}]] \
     {*}[bus_bits ucr_bytes [expr {14 * $lane}] [expr {14 * $lane + 13}]]
 }
 place_edge_pins [concat [bus_bits egs_occupancy 0 255] [bus_bits egs_credit 0 255]] north {M5} \
-  $span_low $spine_low
+  $span_low [expr {$spine_low - $beside}]
 place_edge_pins [concat scan_en [bus_bits scan_in 0 51] [bus_bits quadrant_id 0 1] rst_core_n \
-  [lrange $credit_returns 0 167] clk_core tm_clk tm_rst_n [lrange $credit_returns 168 end]] north {M5} \
-  $spine_low $spine_high
-place_edge_pins [bus_bits rl_load 0 191] north {M5} $spine_high $span_high
+  [lrange $credit_returns 0 167]] north {M5} [expr {$spine_low - $beside}] $spine_low
+place_edge_pins [concat [bus_bits cb_in_data 0 511] clk_core tm_clk tm_rst_n cb_in_valid \
+  [bus_bits cb_in_data 512 1023]] north {M5 M7} $spine_low $spine_high
+place_edge_pins [lrange $credit_returns 168 end] north {M5} $spine_high [expr {$spine_high + $beside}]
+place_edge_pins [bus_bits rl_load 0 191] north {M5} [expr {$spine_high + $beside}] $span_high
 
-# The top's own chains end in the south band and at the row registers of the spine, and the
-# tiles' chains at their spine edges, so every scan output stands under the spine.
-place_edge_pins [bus_bits scan_out 0 51] south {M5} $spine_low $spine_high
+# The south edge repeats the bus's order, so each output pin stands under its input pin. The
+# clock pins' three places are held by scan outputs, and the rest of the scan outputs, whose
+# chains end in the south band and at the tiles' spine edges, stand west of the bus.
+place_edge_pins [concat [bus_bits cb_out_data 0 511] [bus_bits scan_out 0 2] cb_out_valid \
+  [bus_bits cb_out_data 512 1023]] south {M5 M7} $spine_low $spine_high
+place_edge_pins [bus_bits scan_out 3 51] south {M5} [expr {$spine_low - $beside}] $spine_low
 
 check_pins_placed
 
@@ -165,9 +167,9 @@ set credit_registers [pin_flops {
   {^cr_uplink\[(\d+)\]\$} ucr_uplink\[%d\]
   {^cr_bytes\[(\d+)\]\$} ucr_bytes\[%d\]
 } 336]
-place_flop_rows $stage1 [lrange $rows end-11 end-3]
-place_flop_rows $credit_registers [lrange $rows end-20 end-13]
-place_flop_rows $stage2 [lrange $rows 3 7]
+place_flop_rows $stage1 [lrange $rows end-20 end-3]
+place_flop_rows $credit_registers [lrange $rows end-29 end-22]
+place_flop_rows $stage2 [lrange $rows 3 20]
 
 # cell-bus clock gates
 # Each segment's gate stands in the row between its flops and the next band, at the middle
@@ -198,8 +200,8 @@ proc segment_gates {stage rows} {
   place_flop_rows $gates $rows
 }
 
-segment_gates 1 [list [lindex $rows end-12]]
-segment_gates 2 [list [lindex $rows 8]]
+segment_gates 1 [list [lindex $rows end-21]]
+segment_gates 2 [list [lindex $rows 21]]
 
 # port buffers
 # Each is fixed in the nearest free place to its pin, one or two to a row of the edge strips,
