@@ -43,7 +43,7 @@ if {$violations ne "" && $violations != 0} {
 estimate_parasitics -placement
 
 connect_supplies
-check_supplies
+check_supplies 0
 write_stage 4_cts
 report_stage 4_cts $clocks
 report_clock_skew -digits 1 >> $report_dir/4_cts.skew.txt

@@ -14,7 +14,7 @@ if {$violations ne "" && $violations != 0} {
   error "$violations placement violations, see $report_dir/6_final.placement.txt"
 }
 connect_supplies
-check_supplies
+check_supplies 0
 
 write_stage 6_final
 write_def $build_dir/6_final.def

@@ -19,8 +19,10 @@ proc block_grid {} {
   pdngen
 }
 
-# every instance has both supplies, and each supply net is one connected grid
-proc check_supplies {} {
+# Every instance has both supplies, and each supply net is one connected grid. The grid's
+# own check runs where the grid is built, since on the top it takes about 13 minutes a net,
+# and the later stages add only cells in its rows. Sign-off judges the final grid.
+proc check_supplies {{grid 1}} {
   set block [ord::get_db_block]
   set open 0
   foreach inst [$block getInsts] {
@@ -37,8 +39,10 @@ proc check_supplies {} {
   if {$open} {
     error "$open supply pins unconnected"
   }
-  foreach net {VDD VSS} {
-    check_power_grid -net $net
+  if {$grid} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
   }
 }
 

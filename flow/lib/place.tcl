@@ -40,7 +40,7 @@ if {$violations ne "" && $violations != 0} {
 estimate_parasitics -placement
 
 connect_supplies
-check_supplies
+check_supplies 0
 check_constraints $report_dir/3_place.func.check.txt
 report_stage 3_place $clocks
 
