@@ -50,7 +50,9 @@ set place_repair_tns 100
 set clock_layers M4-M7
 set hold_margin 5
 set cts_repair_setup {-repair_tns 0 -max_passes 20}
-set cts_repair_hold {-max_buffer_percent 20}
+# Inputs meet their first registers a port buffer from the pin, while the registers' clocks
+# come down the trunk, so hold repair at the top needs more buffers than the tile's.
+set cts_repair_hold {-max_buffer_percent 60}
 
 # routing
 set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

@@ -1,0 +1,64 @@
+The top's pins, port buffers and cell bus
+=========================================
+
+R17 is ``spray_top`` placed three times in one build folder against the tile's views from
+R12's final database: at 13a2d2c (cell bus spread over the die), at daf8cc1 (the same, with
+port buffers free to be resized) and at 1bc4976 (cell bus down the spine). A global route of
+the placed database with no rip-up passes (``global_route -congestion_iterations 0``) gave each
+one's congestion within a minute. Timing is at SS with ideal clocks, from the placement stage's
+report.
+
+Cause
+-----
+
+The global route of R13 had not finished after 92 minutes. Read from its first pass on the
+R13 clock-tree database, 38,340 of its 54,746 overflow entries were on edges of no capacity
+over the tiles, where the tiles' obstruction takes M1 to M6 and M7 runs only north to south.
+Two kinds of net crossed the tiles east to west there:
+
+* port nets whose buffer the placer had drawn out of the 1.4 um edge strips into the spine,
+  such as ``tmd7_desc[194]``, whose pin is on the east edge at x = 446.2 um and whose buffer
+  stood at x = 206.7 um. The global placer spreads cells by density, and a strip one buffer
+  wide offers little.
+* the cell bus, whose south pins stood 40 to 80 um east or west of the north pins of the same
+  bits, because each edge interleaved the bus with its other pins.
+
+Fix
+---
+
+* Port buffers (13a2d2c, daf8cc1): ``buffer_ports`` runs in the floorplan stage, and each
+  buffer is put in the nearest free place to its pin, before tapcell, keeping the places that
+  tapcell takes, and fixed. Only the port net is kept from change, which stops the placement
+  stage's ``buffer_ports`` from adding a second buffer. Kept from change itself, a buffer
+  also refused repeaters on its other net, which stopped the placement's repair (RSZ-3006).
+* Cell bus over the die (13a2d2c): each bit's input pin stood over its output pin on M7, so
+  that the bus crossed the tiles straight down on M7. Its repeaters could stand only in the
+  channels and bands, and the first route still overflowed on vertical edges over the tiles.
+* Cell bus down the spine (1bc4976): both ends of the bus stand over the spine on M5 and M7
+  in turn, in the same order, with the three clock and reset pins in the middle of the north
+  edge and three scan outputs in the same places on the south edge. Stage 1 and stage 2 fill
+  18 rows each under their pins, and the bus's repeaters find rows under their wires in the
+  spine. The scan inputs and the credit returns stand within 30 um west and east of the bus,
+  the egress state further west and the remote loads further east.
+
+Results
+-------
+
+=======================================  ==============  ==============  ==============
+                                         R13 (3223ad7)   13a2d2c         1bc4976
+=======================================  ==============  ==============  ==============
+port buffers over 10 um from their pin   2,998 of 6,794  0 of 6,790      0 of 6,790
+wire length of the first global route    2,907,149 um    1,154,468 um    1,094,217 um
+overflow of the first global route       996,188         485,816         151,483
+cells after placement                    35,480          26,212          26,223
+``clk_core`` WNS at placement            -296 ps         0 (+17.5)       -113.8 ps
+``tm_clk`` WNS at placement              -169 ps         -27.8 ps        0 (+171.9)
+=======================================  ==============  ==============  ==============
+
+The R13 route figures come from the clock-tree database, the others from the placed one. At
+1bc4976 the overflow of the first pass lies along the east tiles' spine edge, where every
+east tile's pins stand in one column, and 30 rip-up passes on the same database removed all of
+it: overflow 0, 1,112,479 um, 73 seconds.
+At 1bc4976 the only ``clk_core`` miss is the top's own scan chain 49, whose last register
+drives ``scan_out[49]`` on the south edge through 134 ps of wire (the func mode bounds the
+scan outputs too).
