@@ -27,7 +27,9 @@ repair_design
 if {$route_repair_setup ne "none"} {
   repair_timing -setup -skip_last_gasp {*}$route_repair_setup
 }
-repair_timing -hold -hold_margin $hold_margin {*}$cts_repair_hold
+if {![info exists route_repair_hold] || $route_repair_hold ne "none"} {
+  repair_timing -hold -hold_margin $hold_margin {*}$cts_repair_hold
+}
 detailed_placement -max_displacement $place_max_displacement
 check_placement
 global_route -start_incremental
