@@ -34,6 +34,11 @@ R13  spray_top   3223ad7      clock tree        -290      -130.9    -20   -     
 R14  spray_tile  07f9625      clock tree        -874      -1,545    -     -         -    12,094      -
                  (density
                  0.56)
+R16  spray_tile  d54088c      routed, repair    -838      -1,566    -29   -         -    -           91,140
+                              (stopped)
+R17  spray_top   13a2d2c      detailed place    0         0         -     485,816   -    4,394       26,212
+R17  spray_top   1bc4976      detailed place    -114      -0.1      -     0         -    4,406       26,223
+R17  spray_top   8b1ade9      clock tree        -159      -2.3      -2    -         -    5,781       43,301
 ===  ==========  ===========  ================  ========  ========  ====  ========  ===  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -70,3 +75,11 @@ flow's own stages with their setup and hold repair, and its record is "First ful
 tile", which also holds R13 (the top in the same build, stopped in global routing) and R14 (a
 placement density of 0.56). Its hold figures are the worst from each stage's report, its
 overflow is that of global routing, and its DRC count is the detailed router's.
+
+R16 is a repair of R12's routed tile that was stopped in its detailed route, which did not
+keep the routed nets (record "Repair of the routed tile"); its figures are those of its
+extracted session before the repair, with hold after it. R17 is the top's new pins, port
+buffers and cell bus (record "The top's pins, port buffers and cell bus"). Its overflow is that
+of a first global route of the placed database without rip-up passes at 13a2d2c, and after 30
+rip-up passes at 1bc4976; its timing rows are ``clk_core``'s, with ``tm_clk`` at -27.8 ps
+(13a2d2c), +171.9 ps (1bc4976) and +101.8 ps (clock tree).
