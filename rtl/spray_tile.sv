@@ -156,6 +156,7 @@ module spray_tile
       .eligible          (eligible[lane*NUM_UPLINKS +: NUM_UPLINKS]),
       .eligible_replica  (eligible_replica[lane*NUM_UPLINKS +: NUM_UPLINKS]),
       .loads             (loads),
+      .bc_load           (bc_load),
       .dither            (dither[lane*UPLINK_WIDTH +: UPLINK_WIDTH]),
       .select_valid      (select_valid[lane]),
       .select_spray      (select_spray[lane]),

@@ -16,6 +16,7 @@ module tile_select
   input  logic [NUM_UPLINKS-1:0]              eligible,
   input  logic [NUM_UPLINKS-1:0]              eligible_replica,
   input  logic [NUM_UPLINKS*LOAD_WIDTH-1:0]   loads,
+  input  logic [NUM_UPLINKS*LOAD_WIDTH-1:0]   bc_load,
   input  logic [UPLINK_WIDTH-1:0]             dither,
 
   output logic                                select_valid,
@@ -28,6 +29,8 @@ module tile_select
   output logic [IN_WIDTH-1:0]                 select_payload
 );
 
+  localparam int LOADS = 1 << LOAD_WIDTH;
+
   logic                                 spray_next;
   logic                                 gated_clk;
   logic                                 mask_enable;
@@ -35,6 +38,7 @@ module tile_select
   logic                                 config_flag;
   logic                                 unroutable_flag;
   logic [NUM_UPLINKS-1:0]               mask;
+  logic [NUM_UPLINKS*(LOADS-1)-1:0]     member;
   logic                                 any_eligible;
   logic [NUM_UPLINKS-1:0]               winner;
 
@@ -82,9 +86,21 @@ module tile_select
     mask <= spray_next && reset_n ? lookup_mask : '0;
   end
 
+  // Mask members by load class, bit c set when the uplink is in the mask with load c or less.
+  // The load pins carry in L the loads that the load register holds in S.
+  always_ff @(posedge mask_clk) begin
+    for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
+      for (int limit = 0; limit < LOADS - 1; limit++) begin
+        member[uplink*(LOADS-1) + limit] <= spray_next && reset_n && lookup_mask[uplink]
+                                            && bc_load[uplink*LOAD_WIDTH +: LOAD_WIDTH] <= LOAD_WIDTH'(limit);
+      end
+    end
+  end
+
   // least load among the eligible uplinks, else among the mask
   tile_search u_search (
     .mask     (mask),
+    .members  (member),
     .eligible (eligible),
     .replica  (eligible_replica),
     .loads    (loads),
