@@ -97,7 +97,8 @@ be pipelined. The loop is kept free of compares and adders by registering eligib
    the half that the dither bit prefers. This gives the lowest (uplink XOR dither) among the
    least-loaded eligible uplinks, or among the mask's uplinks when none is eligible, as a
    one-hot winner. The two lowest levels compare the loads of each pair directly, and the
-   upper levels compare thermometer codes of the loads present in each half,
+   upper levels compare thermometer codes of the loads present in each half. The winner is
+   registered one-hot for P, which reads the sequence numbers with it,
 #. update: the two winner bits of each uplink select one of four prepared values for its count
    and for each lane's next eligibility.
 
@@ -108,8 +109,9 @@ eligibility, so a credit reaches the eligibility one cycle after it reaches the 
 merged credits are registered for each uplink a cycle ahead, as 0 on an uplink with none, and
 each candidate count is the count plus its spray amount less that credit, held at 0 and at
 2\ :sup:`20` - 1. The three terms are reduced to two before the carry chain, so the loop holds
-one carry chain and no read of another uplink's count. The spray amounts are registered once for
-every eight uplinks.
+one carry chain and no read of another uplink's count. The spray amounts and the credit pin
+registers are held once for every eight uplinks, and each eligibility register four times, one
+copy for each third of the load classes and one for the pair compares.
 
 The loop budget at SS is derived as follows. Of the 840 ps period, 25 ps is uncertainty, and the
 scan flop's clock-to-output (about 90 ps) and setup (about 40 ps) take 130 ps. With 5% late

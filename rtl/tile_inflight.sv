@@ -12,7 +12,7 @@ module tile_inflight
   input  logic [NUM_UPLINKS-1:0]              winner1,
   input  logic [2*LENGTH_WIDTH-1:0]           lookup_length,
   input  logic [2*THRESHOLD_WIDTH-1:0]        lookup_threshold,
-  output logic [2*NUM_UPLINKS-1:0]            eligible,
+  output logic [2*3*NUM_UPLINKS-1:0]          eligible,
   output logic [2*NUM_UPLINKS-1:0]            eligible_replica,
   output logic [NUM_UPLINKS*LOAD_WIDTH-1:0]   loads
 );
@@ -21,12 +21,6 @@ module tile_inflight
   localparam int COPIES = 8;
   localparam int UPLINKS_PER_COPY = NUM_UPLINKS / COPIES;
 
-  logic [1:0]                  credit_valid_pin;
-  logic [UPLINK_WIDTH-1:0]     credit_uplink_pin [2];
-  logic [LENGTH_WIDTH-1:0]     credit_bytes_pin [2];
-  logic                        same_uplink;
-  logic [SUM_WIDTH-1:0]        merged_bytes;
-  logic [SUM_WIDTH-1:0]        credit [NUM_UPLINKS];
   logic [SUM_WIDTH-1:0]        length_sum;
   logic [3*SUM_WIDTH-1:0]      spray_length [COPIES];
   logic                        enable;
@@ -37,39 +31,51 @@ module tile_inflight
     loads <= bc_load;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!reset_n) begin
-      credit_valid_pin <= '0;
-    end else begin
-      credit_valid_pin <= cr_valid;
-    end
-  end
+  // Credit returns, one copy of the pin registers for each eighth of the uplinks, so that the
+  // merge and the choice of each uplink's credit stay local. Keep holds the copies apart.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : credits
+    (* keep *) logic [1:0]                valid_pin;
+    (* keep *) logic [2*UPLINK_WIDTH-1:0] uplink_pin;
+    (* keep *) logic [2*LENGTH_WIDTH-1:0] bytes_pin;
+    logic                                 same_uplink;
+    logic [SUM_WIDTH-1:0]                 merged_bytes;
+    logic [SUM_WIDTH-1:0]                 credit [UPLINKS_PER_COPY];
 
-  always_ff @(posedge clk_core) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      credit_uplink_pin[lane] <= cr_uplink[lane*UPLINK_WIDTH +: UPLINK_WIDTH];
-      credit_bytes_pin[lane] <= cr_bytes[lane*LENGTH_WIDTH +: LENGTH_WIDTH];
-    end
-  end
-
-  // credit merge: two returns to one uplink become one
-  assign same_uplink = credit_valid_pin[0] && credit_valid_pin[1]
-                       && credit_uplink_pin[0] == credit_uplink_pin[1];
-  assign merged_bytes = same_uplink ? SUM_WIDTH'(credit_bytes_pin[0]) + SUM_WIDTH'(credit_bytes_pin[1])
-                                    : SUM_WIDTH'(credit_bytes_pin[0]);
-
-  // Each uplink holds its own credit for the next cycle, 0 when it has none, so that the
-  // loop reads no other uplink's count.
-  always_ff @(posedge clk_core) begin
-    for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
+    always_ff @(posedge clk_core) begin
       if (!reset_n) begin
-        credit[uplink] <= '0;
-      end else if (credit_valid_pin[0] && credit_uplink_pin[0] == UPLINK_WIDTH'(uplink)) begin
-        credit[uplink] <= merged_bytes;
-      end else if (credit_valid_pin[1] && !same_uplink && credit_uplink_pin[1] == UPLINK_WIDTH'(uplink)) begin
-        credit[uplink] <= SUM_WIDTH'(credit_bytes_pin[1]);
+        valid_pin <= '0;
       end else begin
-        credit[uplink] <= '0;
+        valid_pin <= cr_valid;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      uplink_pin <= cr_uplink;
+      bytes_pin <= cr_bytes;
+    end
+
+    // credit merge: two returns to one uplink become one
+    assign same_uplink = valid_pin[0] && valid_pin[1]
+                         && uplink_pin[UPLINK_WIDTH-1:0] == uplink_pin[2*UPLINK_WIDTH-1:UPLINK_WIDTH];
+    assign merged_bytes = same_uplink ? SUM_WIDTH'(bytes_pin[LENGTH_WIDTH-1:0])
+                                        + SUM_WIDTH'(bytes_pin[2*LENGTH_WIDTH-1:LENGTH_WIDTH])
+                                      : SUM_WIDTH'(bytes_pin[LENGTH_WIDTH-1:0]);
+
+    // Each uplink holds its own credit for the next cycle, 0 when it has none, so that the
+    // loop reads no other uplink's count.
+    always_ff @(posedge clk_core) begin
+      for (int index = 0; index < UPLINKS_PER_COPY; index++) begin
+        if (!reset_n) begin
+          credit[index] <= '0;
+        end else if (valid_pin[0]
+                     && uplink_pin[UPLINK_WIDTH-1:0] == UPLINK_WIDTH'(copy*UPLINKS_PER_COPY + index)) begin
+          credit[index] <= merged_bytes;
+        end else if (valid_pin[1] && !same_uplink
+                     && uplink_pin[2*UPLINK_WIDTH-1:UPLINK_WIDTH] == UPLINK_WIDTH'(copy*UPLINKS_PER_COPY + index)) begin
+          credit[index] <= SUM_WIDTH'(bytes_pin[2*LENGTH_WIDTH-1:LENGTH_WIDTH]);
+        end else begin
+          credit[index] <= '0;
+        end
       end
     end
   end
@@ -101,13 +107,13 @@ module tile_inflight
     logic [3:0]               take;
     logic [COUNT_WIDTH-1:0]   next_count;
     logic [1:0]               eligible_next;
-    (* keep *) logic [1:0]    view;
+    (* keep *) logic [1:0]    view [3];
     (* keep *) logic [1:0]    replica;
 
     tile_candidates u_candidates (
       .count        (count[uplink]),
       .spray_length (spray_length[uplink / UPLINKS_PER_COPY]),
-      .credit       (credit[uplink]),
+      .credit       (credits[uplink / UPLINKS_PER_COPY].credit[uplink % UPLINKS_PER_COPY]),
       .threshold    (lookup_threshold),
       .candidates   (candidates),
       .below        (below)
@@ -131,15 +137,21 @@ module tile_inflight
       count[uplink] <= next_count;
     end
 
-    // the eligibility that the descriptors now in L see in their S cycle, twice: the copy
-    // feeds the pair compares of the search, to split the fanout at the head of the loop
+    // The eligibility that the descriptors now in L see in their S cycle, four times over to
+    // split the fanout at the head of the loop: three copies feed the class terms of the
+    // search, a third of the classes each, and the replica its pair compares.
     always_ff @(posedge clk_core) begin
-      view <= eligible_next;
+      for (int copy = 0; copy < 3; copy++) begin
+        view[copy] <= eligible_next;
+      end
       replica <= eligible_next;
     end
 
-    assign eligible[uplink] = view[0];
-    assign eligible[NUM_UPLINKS + uplink] = view[1];
+    for (genvar copy = 0; copy < 3; copy++) begin : views
+      assign eligible[copy*NUM_UPLINKS + uplink] = view[copy][0];
+      assign eligible[(3 + copy)*NUM_UPLINKS + uplink] = view[copy][1];
+    end
+
     assign eligible_replica[uplink] = replica[0];
     assign eligible_replica[NUM_UPLINKS + uplink] = replica[1];
   end

@@ -5,7 +5,7 @@ module tile_search
 (
   input  logic [NUM_UPLINKS-1:0]              mask,
   input  logic [NUM_UPLINKS*((1 << LOAD_WIDTH)-1)-1:0] members,
-  input  logic [NUM_UPLINKS-1:0]              eligible,
+  input  logic [3*NUM_UPLINKS-1:0]            eligible,
   input  logic [NUM_UPLINKS-1:0]              replica,
   input  logic [NUM_UPLINKS*LOAD_WIDTH-1:0]   loads,
   input  logic [UPLINK_WIDTH-1:0]             dither,
@@ -35,7 +35,8 @@ module tile_search
         assign member_at_most[uplink][limit] = members[uplink*(LOADS-1) + limit];
       end
 
-      assign eligible_at_most[uplink][limit] = member_at_most[uplink][limit] && eligible[uplink];
+      assign eligible_at_most[uplink][limit] = member_at_most[uplink][limit]
+                                               && eligible[(limit * 3 / LOADS)*NUM_UPLINKS + uplink];
     end
   end
 

@@ -13,7 +13,7 @@ module tile_select
   input  logic [NUM_UPLINKS-1:0]              lookup_mask,
   input  logic [IN_WIDTH-1:0]                 lookup_payload,
 
-  input  logic [NUM_UPLINKS-1:0]              eligible,
+  input  logic [3*NUM_UPLINKS-1:0]            eligible,
   input  logic [NUM_UPLINKS-1:0]              eligible_replica,
   input  logic [NUM_UPLINKS*LOAD_WIDTH-1:0]   loads,
   input  logic [NUM_UPLINKS*LOAD_WIDTH-1:0]   bc_load,
@@ -25,7 +25,6 @@ module tile_select
   output logic                                select_unroutable,
   output logic                                select_fallback,
   output logic [NUM_UPLINKS-1:0]              select_winner,
-  output logic [UPLINK_WIDTH-1:0]             select_uplink,
   output logic [IN_WIDTH-1:0]                 select_payload
 );
 
@@ -87,11 +86,13 @@ module tile_select
   end
 
   // Mask members by load class, bit c set when the uplink is in the mask with load c or less.
-  // The load pins carry in L the loads that the load register holds in S.
+  // The load pins carry in L the loads that the load register holds in S. The spray and the
+  // reset are left out to spare their fanout, because the search gives no winner and no
+  // fallback flag outside the mask register, which they clear.
   always_ff @(posedge mask_clk) begin
     for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
       for (int limit = 0; limit < LOADS - 1; limit++) begin
-        member[uplink*(LOADS-1) + limit] <= spray_next && reset_n && lookup_mask[uplink]
+        member[uplink*(LOADS-1) + limit] <= lookup_mask[uplink]
                                             && bc_load[uplink*LOAD_WIDTH +: LOAD_WIDTH] <= LOAD_WIDTH'(limit);
       end
     end
@@ -111,14 +112,5 @@ module tile_select
   assign any_eligible = |(eligible_replica & mask);
   assign select_winner = winner;
   assign select_fallback = !any_eligible;
-
-  always_comb begin
-    select_uplink = '0;
-    for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
-      if (winner[uplink]) begin
-        select_uplink = select_uplink | UPLINK_WIDTH'(uplink);
-      end
-    end
-  end
 
 endmodule
