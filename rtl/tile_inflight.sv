@@ -107,7 +107,6 @@ module tile_inflight
     logic [3:0]               take;
     logic [COUNT_WIDTH-1:0]   next_count;
     logic [1:0]               eligible_next;
-    (* keep *) logic [1:0]    view [3];
     (* keep *) logic [1:0]    replica;
 
     tile_candidates u_candidates (
@@ -141,15 +140,18 @@ module tile_inflight
     // split the fanout at the head of the loop: three copies feed the class terms of the
     // search, a third of the classes each, and the replica its pair compares.
     always_ff @(posedge clk_core) begin
-      for (int copy = 0; copy < 3; copy++) begin
-        view[copy] <= eligible_next;
-      end
       replica <= eligible_next;
     end
 
     for (genvar copy = 0; copy < 3; copy++) begin : views
-      assign eligible[copy*NUM_UPLINKS + uplink] = view[copy][0];
-      assign eligible[(3 + copy)*NUM_UPLINKS + uplink] = view[copy][1];
+      (* keep *) logic [1:0] view;
+
+      always_ff @(posedge clk_core) begin
+        view <= eligible_next;
+      end
+
+      assign eligible[copy*NUM_UPLINKS + uplink] = view[0];
+      assign eligible[(3 + copy)*NUM_UPLINKS + uplink] = view[1];
     end
 
     assign eligible_replica[uplink] = replica[0];
