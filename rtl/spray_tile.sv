@@ -50,7 +50,7 @@ module spray_tile
   logic [1:0]                                lookup_unroutable;
   logic [2*LENGTH_WIDTH-1:0]                 lookup_length;
   logic [2*NUM_UPLINKS-1:0]                  lookup_mask;
-  logic [8*2*THRESHOLD_WIDTH-1:0]            lookup_threshold;
+  logic [2*THRESHOLD_WIDTH-1:0]              lookup_threshold;
   logic [2*IN_WIDTH-1:0]                     lookup_payload;
   logic [2*3*NUM_UPLINKS-1:0]                eligible;
   logic [2*NUM_UPLINKS-1:0]                  eligible_replica;

@@ -11,7 +11,7 @@ module tile_inflight
   input  logic [NUM_UPLINKS-1:0]              winner0,
   input  logic [NUM_UPLINKS-1:0]              winner1,
   input  logic [2*LENGTH_WIDTH-1:0]           lookup_length,
-  input  logic [8*2*THRESHOLD_WIDTH-1:0]      lookup_threshold,
+  input  logic [2*THRESHOLD_WIDTH-1:0]        lookup_threshold,
   output logic [2*3*NUM_UPLINKS-1:0]          eligible,
   output logic [2*NUM_UPLINKS-1:0]            eligible_replica,
   output logic [NUM_UPLINKS*LOAD_WIDTH-1:0]   loads
@@ -113,7 +113,7 @@ module tile_inflight
       .count        (count[uplink]),
       .spray_length (spray_length[uplink / UPLINKS_PER_COPY]),
       .credit       (credits[uplink / UPLINKS_PER_COPY].credit[uplink % UPLINKS_PER_COPY]),
-      .threshold    (lookup_threshold[(uplink / UPLINKS_PER_COPY)*2*THRESHOLD_WIDTH +: 2*THRESHOLD_WIDTH]),
+      .threshold    (lookup_threshold),
       .candidates   (candidates),
       .below        (below)
     );

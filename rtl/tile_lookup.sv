@@ -21,7 +21,7 @@ module tile_lookup
   output logic [1:0]                             lookup_unroutable,
   output logic [2*LENGTH_WIDTH-1:0]              lookup_length,
   output logic [2*NUM_UPLINKS-1:0]               lookup_mask,
-  output logic [8*2*THRESHOLD_WIDTH-1:0]         lookup_threshold,
+  output logic [2*THRESHOLD_WIDTH-1:0]           lookup_threshold,
   output logic [2*IN_WIDTH-1:0]                  lookup_payload
 );
 
@@ -43,6 +43,7 @@ module tile_lookup
   logic [1:0]                       read_flag;
   logic [1:0]                       config_flag;
   logic [1:0]                       blocked;
+  logic [1:0]                       bypass;
   logic [NUM_UPLINKS-1:0]           read_mask [2];
   logic [THRESHOLD_WIDTH-1:0]       read_threshold [2];
   logic [1:0]                       empty_mask;
@@ -72,9 +73,6 @@ module tile_lookup
     logic [THRESHOLD_WIDTH-1:0] head_threshold;
     logic                       head_empty;
     logic                       head_bypass;
-    logic [NUM_UPLINKS-1:0]     held_mask;
-    logic [THRESHOLD_WIDTH-1:0] held_threshold;
-    logic                       held_empty;
     logic                       gated_clk;
     logic [IN_WIDTH-1:0]        data;
     logic [NUM_UPLINKS-1:0]     mask;
@@ -86,6 +84,7 @@ module tile_lookup
     logic                       read_data;
     logic                       config_data;
     logic                       blocked_data;
+    logic                       bypass_data;
 
     // Q decode
     assign head[lane] = fifo_head[lane*IN_WIDTH +: IN_WIDTH];
@@ -125,18 +124,13 @@ module tile_lookup
       end
     end
 
-    // Lane 1 in L sees a lane 0 write to its group in the same cycle. The write pops with it,
-    // so its fields are chosen here and held in L. The flag leaves out the link state, because
-    // both descriptors are discarded while the link is down.
+    // Lane 1 in L sees a lane 0 write to its group in the same cycle. The flag leaves out the
+    // link state in L, because both descriptors are discarded while the link is down.
     if (lane == 0) begin : first
       assign head_bypass = 1'b0;
     end else begin : second
       assign head_bypass = pop[0] && head_write[0] && head_group[0] == head_group[1];
     end
-
-    assign held_mask = head_bypass ? head[0][MASK_LSB +: NUM_UPLINKS] : head_mask;
-    assign held_threshold = head_bypass ? head[0][THRESHOLD_LSB +: THRESHOLD_WIDTH] : head_threshold;
-    assign held_empty = head_bypass ? head[0][MASK_LSB +: NUM_UPLINKS] == '0 : head_empty;
 
     // L registers
     clock_gate u_gate (
@@ -148,26 +142,16 @@ module tile_lookup
 
     always_ff @(posedge gated_clk) begin
       data <= head[lane];
-      mask <= held_mask;
-      threshold <= held_threshold;
-      empty <= held_empty;
+      mask <= head_mask;
+      threshold <= head_threshold;
+      empty <= head_empty;
       empty_field <= head[lane][MASK_LSB +: NUM_UPLINKS] == '0;
       data_flag <= kind == KIND_DATA && in_range;
       write_flag <= head_write[lane];
       read_data <= kind == KIND_READ;
       config_data <= kind == KIND_WRITE || kind == KIND_READ;
       blocked_data <= kind == KIND_RESERVED || !in_range;
-    end
-
-    // threshold copies for the eligibility compares, one for each eighth of the uplinks
-    for (genvar copy = 0; copy < 8; copy++) begin : thresholds
-      (* keep *) logic [THRESHOLD_WIDTH-1:0] threshold_copy;
-
-      always_ff @(posedge gated_clk) begin
-        threshold_copy <= held_threshold;
-      end
-
-      assign lookup_threshold[(2*copy + lane)*THRESHOLD_WIDTH +: THRESHOLD_WIDTH] = threshold_copy;
+      bypass_data <= head_bypass;
     end
 
     assign desc[lane] = data;
@@ -181,6 +165,7 @@ module tile_lookup
     assign read_flag[lane] = read_data;
     assign config_flag[lane] = config_data;
     assign blocked[lane] = blocked_data;
+    assign bypass[lane] = bypass_data;
 
     // L configuration write
     // The group reads out of range unless the lane holds a write, so that the
@@ -191,11 +176,13 @@ module tile_lookup
     assign write_threshold[lane*THRESHOLD_WIDTH +: THRESHOLD_WIDTH] = data[THRESHOLD_LSB +: THRESHOLD_WIDTH];
   end
 
-  for (genvar lane = 0; lane < 2; lane++) begin : reads
-    assign read_mask[lane] = stored_mask[lane];
-    assign read_threshold[lane] = stored_threshold[lane];
-    assign empty_mask[lane] = stored_empty[lane];
-  end
+  // lane 0 never sees lane 1
+  assign read_mask[0] = stored_mask[0];
+  assign read_threshold[0] = stored_threshold[0];
+  assign empty_mask[0] = stored_empty[0];
+  assign read_mask[1] = bypass[1] ? desc[0][MASK_LSB +: NUM_UPLINKS] : stored_mask[1];
+  assign read_threshold[1] = bypass[1] ? desc[0][THRESHOLD_LSB +: THRESHOLD_WIDTH] : stored_threshold[1];
+  assign empty_mask[1] = bypass[1] ? field_empty[0] : stored_empty[1];
 
   for (genvar lane = 0; lane < 2; lane++) begin : outputs
     assign lookup_valid[lane] = valid[lane];
@@ -204,6 +191,7 @@ module tile_lookup
     assign lookup_spray[lane] = data_in_range[lane] && !empty_mask[lane];
     assign lookup_length[lane*LENGTH_WIDTH +: LENGTH_WIDTH] = desc[lane][LENGTH_LSB +: LENGTH_WIDTH];
     assign lookup_mask[lane*NUM_UPLINKS +: NUM_UPLINKS] = read_mask[lane];
+    assign lookup_threshold[lane*THRESHOLD_WIDTH +: THRESHOLD_WIDTH] = read_threshold[lane];
 
     // a configuration read returns the group in bits 94:21, zero when out of range
     assign lookup_payload[lane*IN_WIDTH +: IN_WIDTH] =

@@ -4,7 +4,6 @@ module tile_search
   import spray_pkg::*;
 (
   input  logic [NUM_UPLINKS-1:0]              mask,
-  input  logic [NUM_UPLINKS-1:0]              pair_mask,
   input  logic [NUM_UPLINKS*((1 << LOAD_WIDTH)-1)-1:0] members,
   input  logic [3*NUM_UPLINKS-1:0]            eligible,
   input  logic [NUM_UPLINKS-1:0]              replica,
@@ -87,13 +86,13 @@ module tile_search
           for (int first = 0; first < SIZE; first++) begin
             logic lower_beats;
             logic upper_beats;
-            lower_beats = pair_mask[BASE + first];
-            upper_beats = pair_mask[BASE + SIZE + first];
+            lower_beats = mask[BASE + first];
+            upper_beats = mask[BASE + SIZE + first];
             for (int second = 0; second < SIZE; second++) begin
-              lower_beats = lower_beats && less(pair_mask[BASE + SIZE + second],
+              lower_beats = lower_beats && less(mask[BASE + SIZE + second],
                                                 replica[BASE + first], replica[BASE + SIZE + second],
                                                 load[BASE + first], load[BASE + SIZE + second]);
-              upper_beats = upper_beats && less(pair_mask[BASE + second],
+              upper_beats = upper_beats && less(mask[BASE + second],
                                                 replica[BASE + SIZE + first], replica[BASE + second],
                                                 load[BASE + SIZE + first], load[BASE + second]);
             end

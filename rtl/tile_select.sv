@@ -37,7 +37,6 @@ module tile_select
   logic                                 config_flag;
   logic                                 unroutable_flag;
   logic [NUM_UPLINKS-1:0]               mask;
-  (* keep *) logic [NUM_UPLINKS-1:0]    pair_mask;
   logic [NUM_UPLINKS*(LOADS-1)-1:0]     member;
   logic                                 any_eligible;
   logic [NUM_UPLINKS-1:0]               winner;
@@ -82,10 +81,8 @@ module tile_select
     .gated_clk   (mask_clk)
   );
 
-  // the pair compares of the search take a copy of the mask, to split its fanout
   always_ff @(posedge mask_clk) begin
     mask <= spray_next && reset_n ? lookup_mask : '0;
-    pair_mask <= spray_next && reset_n ? lookup_mask : '0;
   end
 
   // Mask members by load class, bit c set when the uplink is in the mask with load c or less.
@@ -104,7 +101,6 @@ module tile_select
   // least load among the eligible uplinks, else among the mask
   tile_search u_search (
     .mask     (mask),
-    .pair_mask (pair_mask),
     .members  (member),
     .eligible (eligible),
     .replica  (eligible_replica),

@@ -23,7 +23,6 @@ module tile_stamp
   logic [1:0]              unroutable_flag;
   logic [1:0]              fallback_flag;
   logic [NUM_UPLINKS-1:0]  winner [2];
-  logic [NUM_UPLINKS-1:0]  winner_hit [2];
   logic [UPLINK_WIDTH-1:0] uplink [2];
   logic [IN_WIDTH-1:0]     payload [2];
   logic [PSN_WIDTH-1:0]    psn [NUM_UPLINKS];
@@ -50,8 +49,7 @@ module tile_stamp
     logic                    config_data;
     logic                    unroutable_data;
     logic                    fallback_data;
-    (* keep *) logic [NUM_UPLINKS-1:0] winner_data;
-    (* keep *) logic [NUM_UPLINKS-1:0] winner_update;
+    logic [NUM_UPLINKS-1:0]  winner_data;
     logic [IN_WIDTH-1:0]     payload_data;
 
     clock_gate u_gate (
@@ -66,7 +64,6 @@ module tile_stamp
       unroutable_data <= select_unroutable[lane];
       fallback_data <= select_fallback[lane];
       winner_data <= select_winner[lane*NUM_UPLINKS +: NUM_UPLINKS];
-      winner_update <= select_winner[lane*NUM_UPLINKS +: NUM_UPLINKS];
       payload_data <= select_payload[lane*IN_WIDTH +: IN_WIDTH];
     end
 
@@ -74,13 +71,11 @@ module tile_stamp
     assign unroutable_flag[lane] = unroutable_data;
     assign fallback_flag[lane] = fallback_data;
     assign winner[lane] = winner_data;
-    assign winner_hit[lane] = winner_update;
     assign payload[lane] = payload_data;
   end
 
   // The winners are registered one-hot, so that S ends on the search and P reads the
-  // sequence numbers without a decoder, once for the reads and once for the updates. A lane
-  // without a spray has no winner.
+  // sequence numbers without a decoder. A lane without a spray has no winner.
   for (genvar lane = 0; lane < 2; lane++) begin : reads
     always_comb begin
       uplink[lane] = '0;
@@ -95,7 +90,7 @@ module tile_stamp
   end
 
   // sequence number read; lane 1 follows lane 0 on a shared uplink
-  assign same_uplink = spray[0] && spray[1] && |(winner_hit[0] & winner_hit[1]);
+  assign same_uplink = spray[0] && spray[1] && |(winner[0] & winner[1]);
 
   assign lane_psn[0] = read_psn[0];
   assign lane_restart[0] = read_restart[0];
@@ -107,8 +102,8 @@ module tile_stamp
     logic hit0;
     logic hit1;
 
-    assign hit0 = spray[0] && winner_hit[0][target];
-    assign hit1 = spray[1] && winner_hit[1][target];
+    assign hit0 = spray[0] && winner[0][target];
+    assign hit1 = spray[1] && winner[1][target];
 
     always_ff @(posedge clk_core) begin
       if (!reset_n || !tm_link_up) begin
