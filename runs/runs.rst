@@ -34,6 +34,15 @@ R13  spray_top   3223ad7      clock tree        -290      -130.9    -20   -     
 R14  spray_tile  07f9625      clock tree        -874      -1,545    -     -         -    12,094      -
                  (density
                  0.56)
+R15  spray_tile  640acaa      detailed place    -1,135    -1,900    -     -         -    12,419      91,344
+                 (gain
+                 buffering)
+R15  spray_tile  b6a9e7d      detailed place    -852      -1,242    -     -         -    13,685      101,155
+R15  spray_tile  84634d9      detailed place    -604      -929      -     -         -    14,110      103,382
+R15  spray_tile  ff1f872      detailed place,   -428      -770      -     -         -    14,123      103,528
+                              setup repair
+R15  spray_tile  087c4b4      detailed place,   -453      -848      -     -         -    14,001      102,892
+                              setup repair
 ===  ==========  ===========  ================  ========  ========  ====  ========  ===  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -70,3 +79,9 @@ flow's own stages with their setup and hold repair, and its record is "First ful
 tile", which also holds R13 (the top in the same build, stopped in global routing) and R14 (a
 placement density of 0.56). Its hold figures are the worst from each stage's report, its
 overflow is that of global routing, and its DRC count is the detailed router's.
+
+R15 is the loop structure of the loop2 branch (record "In-flight loop structure at placement").
+Its first row is main's RTL with gain-based buffering at placement, which was not kept. The
+ff1f872 row has setup repair at placement (from ada5d52), and the 84634d9 row, with the same RTL,
+was placed from that row's global placement by the flow's later steps without setup repair, in a
+scratch script. 087c4b4 was reverted.
