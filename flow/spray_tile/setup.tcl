@@ -36,10 +36,10 @@ set place_max_displacement {500 100}
 # The timing-driven mode of global placement resizes and buffers on every pass, which
 # took half an hour and a sixth more area on the tile.
 set place_timing_driven 0
-# Setup repair at placement works on the worst endpoint for at most 100 passes, which took
-# about a minute on the tile. Without the pass limit it had not finished in four minutes.
+# Setup repair at placement works on the worst endpoint for at most 1,000 passes, which took
+# about six minutes on the tile.
 set place_repair_tns 0
-set place_repair_passes 100
+set place_repair_passes 1000
 
 # views for the top
 set view_source 6_final
