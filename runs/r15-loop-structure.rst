@@ -2,30 +2,30 @@ In-flight loop structure at placement
 =====================================
 
 R15 is the tile of the loop2 branch, made from main at 640acaa, through the flow's detailed
-placement (``make tile-place``, ideal clocks, SS), with no clock tree or routing. All states
-were placed in one build folder, one at a time, each in about 20 minutes (synthesis 6,
-floorplan 2, placement 10 to 12). Worst slack per endpoint group was taken from each placed
+placement (``make tile-place``, ideal clocks, SS), with no clock tree or routing. All states were
+placed in one build folder, one at a time, each in 20 to 25 minutes (synthesis 6, floorplan 2,
+placement 10 to 17 with the repair). Worst slack per endpoint group was taken from each placed
 database with ``estimate_parasitics -placement``, and single paths with ``report_checks -to``.
-Main was placed again at 640acaa in a build folder of its own for its groups, and reproduced
-R12's placement exactly (-997.8 ps, TNS -1,498 ns, 85,695 cells, 0.7% SLVT).
+Main was placed again at 640acaa in a build folder of its own for its groups, and reproduced R12's
+placement exactly (-997.8 ps, TNS -1,498 ns, 85,695 cells, 0.7% SLVT).
 
 Cause
 -----
 
-Main closes the in-flight loop through two long paths. The credited path reads the count of
-each credited uplink through a 64-way multiplexer (``tile_credited``), adds the spray amount
-less the credit, holds the sum at 0 and at the maximum, and broadcasts the four candidates to
-every uplink's count multiplexer. The search path starts at the S mask, which drives the class
-terms of every load (mask AND load at most c, formed inside S), the pair compares and the
-winner, and ends in the count and eligibility selects.
+Main closes the in-flight loop through two long paths. The credited path reads the count of each
+credited uplink through a 64-way multiplexer (``tile_credited``), adds the spray amount less the
+credit, holds the sum at 0 and at the maximum, and broadcasts the four candidates to every
+uplink's count multiplexer. The search path starts at the S mask, which drives the class terms of
+every load (mask AND load at most c, formed inside S), the pair compares and the winner, and ends
+in the count and eligibility selects.
 
 The first placement of the branch (b6a9e7d, below) showed three more causes. The winner was
 encoded to an uplink number in S and decoded again in P, so the sequence-number update began at
 each lane's six uplink registers, which select among all 64 sequence numbers and decode the
 updates (-851.8 ps). The mask classes waited on the spray flag, whose link-up term reached them
-through five BUFx16f (-148.7 ps). A single copy of
-the credit pin registers fed a 15-bit merge sum, which the mapper built as a ripple of 13 MAJx2,
-and then every uplink's credit register through six BUFx16f (-307.1 ps):
+through five BUFx16f (-148.7 ps). A single copy of the credit pin registers fed a 15-bit merge
+sum, which the mapper built as a ripple of 13 MAJx2, and then every uplink's credit register
+through six BUFx16f (-307.1 ps):
 
 ::
 
@@ -65,7 +65,10 @@ Fix
   classes each and the replica for the pair compares.
 * Credit pins (207cde3): one copy of the pin registers and the merge for each eighth of the
   uplinks.
-* Flow (ada5d52): setup repair at placement on the worst endpoint, at most 100 passes.
+* Flow (ada5d52, 6e7655c): setup repair at placement on the worst endpoint, at most 100
+  passes and then 1,000. From the global placement of ff1f872, 100 passes took about a minute and
+  reached -428.1 ps, 300 passes -367.3 ps in under two minutes, and 1,000 passes -234.3 ps in 5.5
+  minutes, each by the flow's later steps in a scratch script.
 
 Tried and not kept:
 
@@ -76,7 +79,10 @@ Tried and not kept:
 * 087c4b4, reverted in ff1f872: lane 1's same-cycle bypass resolved in Q with eight threshold
   copies, a mask copy for the pair compares and two winner copies in P. The threshold's
   512-load net left the eligibility compares, but the Q read then missed by 196 ps and every
-  other failing group read 18 to 75 ps worse.
+  other failing group read 18 to 75 ps worse. With 100 passes of repair it read -452.9 ps and
+  TNS -848.5 ns, against -428.1 ps and -769.7 ns at ff1f872.
+* Repair with its last-gasp phase, 100 passes, from the same global placement: -394.6 ps and
+  TNS -458 ns, with the repair taking 7.6 minutes.
 * Fewer area-flow rounds in the mapper (``&nf -F 1``, not committed) on the RTL and flow of
   ff1f872: -478.8 ps with repair, 51 ps worse, with 109,338 cells and a core 5% larger.
 
@@ -88,53 +94,55 @@ Results
 -------
 
 ==================================  ==============  =============  ===========  ===========  ===============  ===============
-Endpoint group                      640acaa (main)  640acaa, gain  b6a9e7d      84634d9      ff1f872, repair  087c4b4, repair
+Endpoint group                      640acaa (main)  640acaa, gain  b6a9e7d      84634d9      ff1f872, repair  6e7655c, repair
 ==================================  ==============  =============  ===========  ===========  ===============  ===============
-eligibility (``eligible``, copies)  -909 ps, 256    -1,099, 256    -712, 256    -604, 512    -428, 512        -453, 512
-``u_inflight.count``                -998, 1,280     -1,124, 1,280  -676, 1,280  -522, 1,280  -410, 1,280      -453, 1,280
-P winner (``u_stamp.registers``)    -771, 12        -1,135, 12     -650, 12     -319, 128    -174, 118        -249, 254
-``u_stamp.psn``                     -739, 768       -757, 768      -852, 768    -449, 704    -382, 704        -415, 747
-``tmd_desc``                        -496, 15        -518, 24       -516, 26     -220, 10     -168, 10         -231, 11
-credits (``u_inflight.credit*``)    +58             -76, 3         -307, 743    -132, 239    -132, 239        -161, 229
-spray amounts                       +79             -99, 4         -31, 12      -100, 27     -100, 27         -118, 25
-S mask classes                      not present     not present    -149, 418    +70          +70              +77
+eligibility (``eligible``, copies)  -909 ps, 256    -1,099, 256    -712, 256    -604, 512    -428, 512        -234, 512
+``u_inflight.count``                -998, 1,280     -1,124, 1,280  -676, 1,280  -522, 1,280  -410, 1,280      -231, 1,280
+P winner (``u_stamp.registers``)    -771, 12        -1,135, 12     -650, 12     -319, 128    -174, 118        -20, 11
+``u_stamp.psn``                     -739, 768       -757, 768      -852, 768    -449, 704    -382, 704        -230, 684
+``tmd_desc``                        -496, 15        -518, 24       -516, 26     -220, 10     -168, 10         -102, 5
+credits (``u_inflight.credit*``)    +58             -76, 3         -307, 743    -132, 239    -132, 239        -132, 239
+spray amounts                       +79             -99, 4         -31, 12      -100, 27     -100, 27         -100, 27
+S mask classes                      not present     not present    -149, 418    +70          +70              +70
 S mask                              +93             passes         -66, 11      passes       passes           passes
-L threshold and mask                +25             +66            +95          passes       passes           -196, 165
-``u_stamp.restart``                 +63             -93, 29        -107, 7      passes       passes           +30
+L threshold and mask                +25             +66            +95          passes       passes           passes
+``u_stamp.restart``                 +63             -93, 29        -107, 7      passes       passes           passes
 S payload                           passes          -202, 15       passes       -21, 1       -21, 1           passes
-Worst slack                         -997.8          -1,135.0       -851.8       -604.0       -428.1           -452.9
-TNS (ns)                            -1,498.0        -1,899.6       -1,242.5     -928.6       -769.7           -848.5
-Cells at placement                  85,695          91,344         101,155      103,382      103,528          102,892
-SLVT cells                          575 (0.7%)      0              381 (0.4%)   407 (0.4%)   1,624 (1.6%)     1,513 (1.5%)
+Worst slack                         -997.8          -1,135.0       -851.8       -604.0       -428.1           -234.3
+TNS (ns)                            -1,498.0        -1,899.6       -1,242.5     -928.6       -769.7           -413.1
+Cells at placement                  85,695          91,344         101,155      103,382      103,528          103,973
+SLVT cells                          575 (0.7%)      0              381 (0.4%)   407 (0.4%)   1,624 (1.6%)     2,546 (2.4%)
 ==================================  ==============  =============  ===========  ===========  ===============  ===============
 
 Each entry gives the worst slack in ps and the number of failing endpoints, and "passes" means
 more than 100 ps of slack. The eligibility row joins the view copies and the replica (in main
-``eligible`` and ``eligible_replica``). The P winner row is the uplink number in main and
-b6a9e7d, and the one-hot winner after. The credit row is the per-uplink credits, and in main the
-hit and byte registers. The 640acaa gain column has gain-based buffering, and setup repair ran
-only in the columns marked repair. The ff1f872 column was first placed as the RTL of 84634d9
-with the flow of ada5d52, and placed again at ff1f872 with the same figures. The 84634d9 column
-was placed from the same global placement by the flow's later steps, less the repair, in a
-scratch script.
+``eligible`` and ``eligible_replica``). The P winner row is the uplink number in main and b6a9e7d,
+and the one-hot winner after. The credit row is the per-uplink credits, and in main the hit and
+byte registers. The 640acaa gain column has gain-based buffering, and setup repair ran only in the
+columns marked repair, for 100 passes at ff1f872 and 1,000 at 6e7655c, which is the branch's final
+state. The ff1f872 column was first placed as the RTL of 84634d9 with the flow of ada5d52, and
+placed again at ff1f872 with the same figures. The 84634d9 column was placed from the same global
+placement by the flow's later steps, less the repair, in a scratch script. All four branch columns
+from 84634d9 on have the same RTL.
 
-The worst path at ff1f872 is no longer the search. It runs from lane 1's bypass flag in L through
-the threshold multiplexer and its 512-load net to the eligibility compares, where the mapper
-built the 10-bit compare as a chain of MAJ and AO gates:
+The worst path at ff1f872 and at 6e7655c is no longer the search. It runs from lane 1's bypass
+flag in L through eight buffers to the threshold multiplexer, then through five BUFx16f of its
+512-load net to the eligibility compares, where the mapper built the 10-bit compare as a chain of
+MAJ and AO gates. At 6e7655c:
 
 ::
 
   Startpoint: u_lookup.lanes[1].bypass_data$_DFF_P_
-  Endpoint: u_inflight.uplinks[58].views[0].view[1]$_DFF_P_
-     2    2.0   47.5   85.7   85.7 ^ u_lookup.lanes[1].bypass_data$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-     8    8.2   30.8   31.5  315.6 ^ load_slew2501/Y (BUFx4f_ASAP7_75t_L)
-     5   35.8  200.7   89.0  406.8 ^ _163546_/Y (AND2x2_ASAP7_75t_SL)
-     7   14.4   23.2   35.5  763.4 v load_slew1096/Y (BUFx12f_ASAP7_75t_R)
-     4   17.9  153.4   87.7 1159.1 v _171930_/Y (OR4x1_ASAP7_75t_SL)
-                            -428.1   slack (VIOLATED)
+  Endpoint: u_inflight.uplinks[60].views[0].view[1]$_DFF_P_
+     2    1.6   41.2   81.9   81.9 ^ u_lookup.lanes[1].bypass_data$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     6    6.5   27.4   27.8  289.9 ^ load_slew2500/Y (BUFx3_ASAP7_75t_SL)
+     4   17.2   52.2   32.4  322.7 ^ _163540_/Y (AND2x4_ASAP7_75t_SL)
+     9   21.4   24.2   31.5  657.2 v wire1112/Y (BUFx16f_ASAP7_75t_SL)
+     4   11.1   52.5   41.6  997.9 v _171726_/Y (AO21x2_ASAP7_75t_SL)
+                            -234.3   slack (VIOLATED)
 
-The loop through the search follows within 18 ps. From a mask register it passes three wire
-buffers, the pair compares, the group decisions, the winner AND (an AND5x1 with 20.7 fF, 140
+At ff1f872 the loop through the search followed within 18 ps. From a mask register it passes three
+wire buffers, the pair compares, the group decisions, the winner AND (an AND5x1 with 20.7 fF, 140
 ps) and the count select, 20 cells in all:
 
 ::
@@ -161,20 +169,25 @@ Cost
 ----
 
 The branch has 27% more cells than main after synthesis (97,307 against 76,596), 21% more at
-placement (103,528 against 85,695) and 23% more cell area (14,123 against 11,481 um2). The floorplan sizes the core from the scan netlist, so the core
-grows from 21,452 to 28,297 um2 (32%), which the top's floorplan was not drawn for. Most of it is
-registers (10,326 against 6,764): the mask classes (1,920), the per-uplink credits (960), the
-eligibility copies (256 more) and the copies of the spray amounts and credit pins. The mask
-classes were not placed without the rest, so their own gain is not known.
+placement (103,973 against 85,695 at 6e7655c) and 23% more cell area (14,169 against 11,481 um2).
+The floorplan sizes the core from the scan netlist, so the core grows from 21,452 to 28,297 um2
+(32%), which the top's floorplan was not drawn for. Most of it is registers (10,326 against
+6,764): the mask classes (1,920), the per-uplink credits (960), the eligibility copies (256 more)
+and the copies of the spray amounts and credit pins. The mask classes were not placed without the
+rest, so their own gain is not known.
 
 Not checked
 -----------
 
-The loop misses by 428 ps at placement, far from the 42 ps aimed for. Placement repeats exactly
-for one netlist, but any change of the netlist places it anew: the groups that 087c4b4 did not
-touch (the credits and the spray amounts) moved by 18 to 29 ps against 84634d9, so a single
-placement cannot resolve smaller gains. No clock tree, routing or sign-off slack was run, nor
-coverage, gate-level simulation or the ``spray_top`` placement, whose floorplan does not fit the
-larger tile. ``set_max_fanout`` was not tried, and setup repair was not tried on more than the
-worst endpoint. The paths outside the loop (``tmd_desc``, the P sequence numbers, the merge sum
-of the credit pins and the spray amount sum) still miss.
+The tile misses by 234 ps at placement at 6e7655c, far from the 42 ps aimed for, and the loop
+through the search (-231 ps) and the P sequence numbers (-230 ps) follow within 4 ps of the
+threshold path. Copies of the bypass flag and of both thresholds in L for each eighth of the
+uplinks, with a multiplexer each, would take the two buffer chains off the threshold path without
+lengthening Q, and were not tried. Placement repeats exactly for one netlist, but any change of
+the netlist places it anew: the groups that 087c4b4 did not touch (the credits and the spray
+amounts) moved by 18 to 29 ps against 84634d9, so a single placement cannot resolve smaller gains.
+No clock tree, routing or sign-off slack was run, nor coverage, gate-level simulation or the
+``spray_top`` placement, whose floorplan does not fit the larger tile. ``set_max_fanout`` was not
+tried, and setup repair was not tried on more than the worst endpoint. The paths outside the loop
+(``tmd_desc``, the P sequence numbers, the merge sum of the credit pins and the spray amount sum)
+still miss.

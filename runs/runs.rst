@@ -43,6 +43,8 @@ R15  spray_tile  ff1f872      detailed place,   -428      -770      -     -     
                               setup repair
 R15  spray_tile  087c4b4      detailed place,   -453      -848      -     -         -    14,001      102,892
                               setup repair
+R15  spray_tile  6e7655c      detailed place,   -234      -413      -     -         -    14,169      103,973
+                              setup repair
 ===  ==========  ===========  ================  ========  ========  ====  ========  ===  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -82,6 +84,7 @@ overflow is that of global routing, and its DRC count is the detailed router's.
 
 R15 is the loop structure of the loop2 branch (record "In-flight loop structure at placement").
 Its first row is main's RTL with gain-based buffering at placement, which was not kept. The
-ff1f872 row has setup repair at placement (from ada5d52), and the 84634d9 row, with the same RTL,
-was placed from that row's global placement by the flow's later steps without setup repair, in a
-scratch script. 087c4b4 was reverted.
+ff1f872 row has setup repair at placement for 100 passes (from ada5d52) and the 6e7655c row for
+1,000, with the same RTL. The 84634d9 row, also with that RTL, was placed from their global
+placement by the flow's later steps without setup repair, in a scratch script. 087c4b4 was
+reverted.

@@ -23,7 +23,7 @@ routed. The open items are listed in `signoff/pending` and below.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup at SS, tile, at placement | WNS -42 ps or better | -428 ps, TNS -770 ns, with setup repair of the worst endpoint (-604 ps without); -998 ps, TNS -1,498 ns before the loop's rework (no setup repair) | R15, ff1f872; R12, c097f67 |
+| `clk_core` setup at SS, tile, at placement | WNS -42 ps or better | -234 ps, TNS -413 ns, with setup repair of the worst endpoint (-604 ps without); -998 ps, TNS -1,498 ns before the loop's rework (no setup repair) | R15, 6e7655c; R12, c097f67 |
 | `clk_core` setup and hold at SS, tile, after global-route repair | - | -783 ps, TNS -1,489 ns, 2,354 endpoints; hold -30.6 ps (scan inputs) | R12, c097f67 |
 | `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | setup -838 ps (SS), -397 ps (TT), -168 ps (FF), TNS -1,566 ns at SS; hold -47 ps (scan inputs to their first flops) | R12 sign-off, ebe895a |
 | detailed-routing violations, tile | 0 | 0 after five passes | R12, 29c46f9 |
@@ -32,11 +32,11 @@ routed. The open items are listed in `signoff/pending` and below.
 | descriptors per cycle, lowest tile, virus | 2.0 | 2.000 | bench `test=virus`, e189e4c |
 | egress state to tile load registers | at most 6 cycles | 4 cycles | bench `test=load_latency`, e189e4c |
 | own sprays to in-flight counts | 1 cycle | 1 cycle (model comparison) | every bench run, e189e4c |
-| tile cells (planned) | about 26,000 | 97,307 after synthesis and 103,528 at placement at 8 groups (R15, ff1f872); 76,596 after synthesis and 90,621 after global-route repair before the loop's rework (R12, c097f67) | R15, ff1f872; R12, c097f67 |
+| tile cells (planned) | about 26,000 | 97,307 after synthesis and 103,973 at placement at 8 groups (R15, 6e7655c); 76,596 after synthesis and 90,621 after global-route repair before the loop's rework (R12, c097f67) | R15, 6e7655c; R12, c097f67 |
 | top cells of its own (planned) | about 14,000 | 8,396 after synthesis | R02, 9fd057c |
 | `NUM_GROUPS` | 8 to 24, nearest 26,000 cells | 8 | R01 |
 | tile utilization | 56% after routing | 53.9% at placement, 56.8% after global-route repair | R12, c097f67 |
-| SLVT share | at most 32% of cells | 1.6% at placement (tile, R15, ff1f872); 0.7% at placement and 8.2% after global-route repair before the loop's rework (R12, c097f67) | R15, ff1f872; R12, c097f67 |
+| SLVT share | at most 32% of cells | 2.4% at placement (tile, R15, 6e7655c); 0.7% at placement and 8.2% after global-route repair before the loop's rework (R12, c097f67) | R15, 6e7655c; R12, c097f67 |
 | RTL line and branch coverage | 90% | 99.3% lines, 99.0% branches (tile); 99.4% and 99.0% (top) | sign-off coverage, c097f67 and 372bacf |
 | mutants caught | 85% and 70% (control) | 90% and 95% (tile, ff1f872), 96.7% and 90% (top, 372bacf) | sign-off mutants, ff1f872 and 372bacf |
 | `clk_core` skew, flat | at most 100 ps | not yet run flat; the tile's registers lie within 55 ps at SS after its tree, and the top's taps within 40 ps of the tiles' view latency | R12, c097f67; R11, 6dd0553 |
