@@ -12,12 +12,16 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 <img src="runs/spray_tile_route.png" width="240" alt="spray_tile after routing">
 
 *`spray_tile` routed (run R12): RVT cells in blue (the flops along the descriptor edge, west),
-LVT in green, SLVT in red. The top's placement (R08) is in `runs/spray_top_place.png`.*
+LVT in green, SLVT in red. The top's placement (R17) is in `runs/spray_top_place.png`.*
 
 **The design is not signed off.** The tile is routed with no detailed-routing violation and
-misses the 840 ps clock by 838 ps at sign-off's slow corner (R12), in its in-flight loop. The top misses
-by 290 ps (`clk_core`) and 217 ps (`tm_clk`) after its clock trees (R11, R13) and has not been
-routed. The open items are listed in `signoff/pending` and below.
+misses the 840 ps clock by 838 ps at sign-off's slow corner (R12), in its in-flight loop. Its
+loop has since been reworked (R15, merged at 5391e8c): placed, it misses by 234 ps, and it has
+not been routed, so R12's routed figures are those of the RTL before the rework. The top has new
+pins, port buffers and a cell bus down the spine (R17): after its clock tree `clk_core` misses
+by 159 ps on one scan output and by 30 ps on the load broadcast, `tm_clk` passes, and its global
+route has no overflow. Its detailed route had not ended when this was written, so the top has
+no GDS and no sign-off run yet. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -27,8 +31,9 @@ routed. The open items are listed in `signoff/pending` and below.
 | `clk_core` setup and hold at SS, tile, after global-route repair | - | -783 ps, TNS -1,489 ns, 2,354 endpoints; hold -30.6 ps (scan inputs) | R12, c097f67 |
 | `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | setup -838 ps (SS), -397 ps (TT), -168 ps (FF), TNS -1,566 ns at SS; hold -47 ps (scan inputs to their first flops) | R12 sign-off, ebe895a |
 | detailed-routing violations, tile | 0 | 0 after five passes | R12, 29c46f9 |
-| `clk_core` and `tm_clk` setup at SS, top, at placement | -42 and -45 ps or better | -296 ps (`clk_core`, remote-load port registers), -169 ps (`tm_clk`, cell-bus outputs), against the tile's clock-tree views | R11, 6dd0553 |
-| `clk_core` and `tm_clk` setup at SS, top, after the clock tree | - | -290 ps (`clk_core`, quantizer to `local_load`), -217 ps (`tm_clk`, cell-bus stage 1 to stage 2), hold -19.8 ps | R11, 6dd0553 |
+| `clk_core` and `tm_clk` setup at SS, top, at placement | -42 and -45 ps or better | -113.8 ps, TNS -0.1 ns (`clk_core`, one endpoint: the top's scan chain 49 to `scan_out[49]`, which func bounds too), +171.9 ps (`tm_clk`), against the routed tile's views; 26,223 cells, SLVT 0.0% | R17, 1bc4976 |
+| `clk_core` and `tm_clk` setup at SS, top, after the clock tree | - | -159.4 ps, TNS -2.3 ns (`clk_core`: `scan_out[49]`, then -30 ps from the load broadcast to the south row's tiles), +101.8 ps (`tm_clk`); hold -1.6 ps after 16,011 hold buffers; 43,301 cells, SLVT 1.0% | R17, 8b1ade9 |
+| global-route overflow, top | 0 | 0 (-207.6 ps and TNS -9.1 ns for `clk_core` with global-route wires, `tm_clk` -1.8 ps) | R17, 0b89fa5 |
 | descriptors per cycle, lowest tile, virus | 2.0 | 2.000 | bench `test=virus`, e189e4c |
 | egress state to tile load registers | at most 6 cycles | 4 cycles | bench `test=load_latency`, e189e4c |
 | own sprays to in-flight counts | 1 cycle | 1 cycle (model comparison) | every bench run, e189e4c |
@@ -37,10 +42,11 @@ routed. The open items are listed in `signoff/pending` and below.
 | `NUM_GROUPS` | 8 to 24, nearest 26,000 cells | 8 | R01 |
 | tile utilization | 56% after routing | 53.9% at placement, 56.8% after global-route repair | R12, c097f67 |
 | SLVT share | at most 32% of cells | 2.4% at placement (tile, R15, 6e7655c); 0.7% at placement and 8.2% after global-route repair before the loop's rework (R12, c097f67) | R15, 6e7655c; R12, c097f67 |
-| RTL line and branch coverage | 90% | 99.3% lines, 99.0% branches (tile); 99.4% and 99.0% (top) | sign-off coverage, c097f67 and 372bacf |
+| RTL line and branch coverage | 90% | 99.3% lines, 99.0% branches (tile); 99.4% and 99.1% (top) | sign-off coverage on the loop's rework, with the RTL and bench of 5391e8c |
 | mutants caught | 85% and 70% (control) | 90% and 95% (tile, ff1f872), 96.7% and 90% (top, 372bacf) | sign-off mutants, ff1f872 and 372bacf |
 | `clk_core` skew, flat | at most 100 ps | not yet run flat; the tile's registers lie within 55 ps at SS after its tree, and the top's taps within 40 ps of the tiles' view latency | R12, c097f67; R11, 6dd0553 |
-| IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; the top is not routed | R12 sign-off, ebe895a |
+| IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; the top's detailed route has not ended | R12 sign-off, ebe895a |
+| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF FAIL only on the record's stale pending row, since removed; slack and electrical open, 25 checks passed; `runs/signoff.csv` written | R12 database, sign-off with `--record` at 640acaa |
 
 ## Use
 
