@@ -62,3 +62,33 @@ it: overflow 0, 1,112,479 um, 73 seconds.
 At 1bc4976 the only ``clk_core`` miss is the top's own scan chain 49, whose last register
 drives ``scan_out[49]`` on the south edge through 134 ps of wire (the func mode bounds the
 scan outputs too).
+
+Clock tree and global route
+---------------------------
+
+The last placement went on through the flow's clock-tree and global-route stages (8b1ade9 and
+0b89fa5, with the tile's views from R12). Two stages stopped on the way:
+
+* The clock-tree stage's hold repair ran out of buffers (RSZ-0060) after 7,237: with the port
+  buffers at their pins, inputs reach their first registers within a few picoseconds of the pin,
+  against clocks that come down the trunk. At 60% of the cells it fixed 3,713 endpoints with
+  16,011 buffers, from -109.5 ps to -1.6 ps.
+* The global-route stage's hold repair, with global-route wires, routed again after every
+  buffer and had not finished its first pass over 3,697 endpoints (-93.2 ps) after 30 minutes.
+  The top now leaves hold to the clock-tree stage.
+
+=======================================  ==============  ==============
+                                         clock tree      global route
+=======================================  ==============  ==============
+``clk_core`` WNS, TNS                    -159.4, -2.3 ns -157.8, -2.5 ns
+``tm_clk`` WNS                           +101.8          -1.8
+hold (clock-tree repair)                 -1.6            not repaired
+overflow                                 -               0
+cells                                    43,301          43,371
+SLVT share                               1.0%            2.0%
+=======================================  ==============  ==============
+
+The worst ``clk_core`` endpoint is still ``scan_out[49]``; the next are the load broadcast
+registers to the south row's tiles (-30 ps after the clock tree), about 430 um down the spine.
+The clock taps were balanced within 30 ps, from 729.5 to 759.0 ps for ``clk_core`` with the
+tiles counted at their 188.1 ps view latency, and at 692.8 and 699.6 ps for ``tm_clk``.

@@ -33,7 +33,7 @@ no GDS and no sign-off run yet. The open items are listed in `signoff/pending` a
 | detailed-routing violations, tile | 0 | 0 after five passes | R12, 29c46f9 |
 | `clk_core` and `tm_clk` setup at SS, top, at placement | -42 and -45 ps or better | -113.8 ps, TNS -0.1 ns (`clk_core`, one endpoint: the top's scan chain 49 to `scan_out[49]`, which func bounds too), +171.9 ps (`tm_clk`), against the routed tile's views; 26,223 cells, SLVT 0.0% | R17, 1bc4976 |
 | `clk_core` and `tm_clk` setup at SS, top, after the clock tree | - | -159.4 ps, TNS -2.3 ns (`clk_core`: `scan_out[49]`, then -30 ps from the load broadcast to the south row's tiles), +101.8 ps (`tm_clk`); hold -1.6 ps after 16,011 hold buffers; 43,301 cells, SLVT 1.0% | R17, 8b1ade9 |
-| global-route overflow, top | 0 | 0 (-207.6 ps and TNS -9.1 ns for `clk_core` with global-route wires, `tm_clk` -1.8 ps) | R17, 0b89fa5 |
+| global-route overflow, top | 0 | 0; after the stage's repair `clk_core` -157.8 ps, TNS -2.5 ns, `tm_clk` -1.8 ps, with global-route wires; 43,371 cells, SLVT 2.0% | R17, 0b89fa5 |
 | descriptors per cycle, lowest tile, virus | 2.0 | 2.000 | bench `test=virus`, e189e4c |
 | egress state to tile load registers | at most 6 cycles | 4 cycles | bench `test=load_latency`, e189e4c |
 | own sprays to in-flight counts | 1 cycle | 1 cycle (model comparison) | every bench run, e189e4c |
