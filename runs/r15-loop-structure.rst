@@ -191,3 +191,12 @@ No clock tree, routing or sign-off slack was run, nor coverage, gate-level simul
 tried, and setup repair was not tried on more than the worst endpoint. The paths outside the loop
 (``tmd_desc``, the P sequence numbers, the merge sum of the credit pins and the spray amount sum)
 still miss.
+
+Scan chains
+-----------
+
+The branch's tile has 10,326 flops, which the six chains of the tile take as 1,721 each, against
+at most 1,500 a chain. The floorplan and scan check of the continuous-integration run on main
+at 8cad29b failed on it (``scan_chains``), so main reverted the merge. Seven chains per tile
+need a seventh pair of scan ports on the tile and seven more at the top, with the top's
+constraints, pins and chain checks.

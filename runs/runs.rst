@@ -88,6 +88,10 @@ placement density of 0.56). Its hold figures are the worst from each stage's rep
 overflow is that of global routing, and its DRC count is the detailed router's.
 
 R15 is the loop structure of the loop2 branch (record "In-flight loop structure at placement").
+Main took it in a merge (5391e8c) and reverted it before its continuous-integration run ended:
+the tile's floorplan check failed, since the branch's 10,326 flops fill each of the tile's six
+scan chains with 1,721, against at most 1,500, and a seventh chain needs scan ports at both
+levels.
 Its first row is main's RTL with gain-based buffering at placement, which was not kept. The
 ff1f872 row has setup repair at placement for 100 passes (from ada5d52) and the 6e7655c row for
 1,000, with the same RTL. The 84634d9 row, also with that RTL, was placed from their global

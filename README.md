@@ -15,9 +15,10 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 LVT in green, SLVT in red. The top's placement (R17) is in `runs/spray_top_place.png`.*
 
 **The design is not signed off.** The tile is routed with no detailed-routing violation and
-misses the 840 ps clock by 838 ps at sign-off's slow corner (R12), in its in-flight loop. Its
-loop has since been reworked (R15, merged at 5391e8c): placed, it misses by 234 ps, and it has
-not been routed, so R12's routed figures are those of the RTL before the rework. The top has new
+misses the 840 ps clock by 838 ps at sign-off's slow corner (R12), in its in-flight loop. A
+rework of the loop on branch loop2 (R15) misses by 234 ps at placement; it was merged and taken
+out again (5391e8c, reverted), because its 10,326 flops need seven scan chains of at most 1,500
+and the tile has six. The top has new
 pins, port buffers and a cell bus down the spine (R17): after its clock tree `clk_core` misses
 by 159 ps on one scan output and by 30 ps on the load broadcast, `tm_clk` passes, and its global
 route has no overflow. Its detailed route had not ended when this was written, so the top has
@@ -27,7 +28,7 @@ no GDS and no sign-off run yet. The open items are listed in `signoff/pending` a
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup at SS, tile, at placement | WNS -42 ps or better | -234 ps, TNS -413 ns, with setup repair of the worst endpoint (-604 ps without); -998 ps, TNS -1,498 ns before the loop's rework (no setup repair) | R15, 6e7655c; R12, c097f67 |
+| `clk_core` setup at SS, tile, at placement | WNS -42 ps or better | -998 ps, TNS -1,498 ns (no setup repair); on branch loop2, not merged, -234 ps, TNS -413 ns with setup repair of the worst endpoint (-604 ps without) | R12, c097f67; R15, 6e7655c |
 | `clk_core` setup and hold at SS, tile, after global-route repair | - | -783 ps, TNS -1,489 ns, 2,354 endpoints; hold -30.6 ps (scan inputs) | R12, c097f67 |
 | `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | setup -838 ps (SS), -397 ps (TT), -168 ps (FF), TNS -1,566 ns at SS; hold -47 ps (scan inputs to their first flops) | R12 sign-off, ebe895a |
 | detailed-routing violations, tile | 0 | 0 after five passes | R12, 29c46f9 |
@@ -37,13 +38,13 @@ no GDS and no sign-off run yet. The open items are listed in `signoff/pending` a
 | descriptors per cycle, lowest tile, virus | 2.0 | 2.000 | bench `test=virus`, e189e4c |
 | egress state to tile load registers | at most 6 cycles | 4 cycles | bench `test=load_latency`, e189e4c |
 | own sprays to in-flight counts | 1 cycle | 1 cycle (model comparison) | every bench run, e189e4c |
-| tile cells (planned) | about 26,000 | 97,307 after synthesis and 103,973 at placement at 8 groups (R15, 6e7655c); 76,596 after synthesis and 90,621 after global-route repair before the loop's rework (R12, c097f67) | R15, 6e7655c; R12, c097f67 |
+| tile cells (planned) | about 26,000 | 76,596 after synthesis at 8 groups, 90,621 after global-route repair; 97,307 after synthesis and 103,973 at placement on branch loop2 | R12, c097f67; R15, 6e7655c |
 | top cells of its own (planned) | about 14,000 | 8,396 after synthesis | R02, 9fd057c |
 | `NUM_GROUPS` | 8 to 24, nearest 26,000 cells | 8 | R01 |
 | tile utilization | 56% after routing | 53.9% at placement, 56.8% after global-route repair | R12, c097f67 |
-| SLVT share | at most 32% of cells | 2.4% at placement (tile, R15, 6e7655c); 0.7% at placement and 8.2% after global-route repair before the loop's rework (R12, c097f67) | R15, 6e7655c; R12, c097f67 |
-| RTL line and branch coverage | 90% | 99.3% lines, 99.0% branches (tile); 99.4% and 99.1% (top) | sign-off coverage on the loop's rework, with the RTL and bench of 5391e8c |
-| mutants caught | 85% and 70% (control) | 90% and 95% (tile, ff1f872), 96.7% and 90% (top, 372bacf) | sign-off mutants, ff1f872 and 372bacf |
+| SLVT share | at most 32% of cells | 0.7% at placement, 8.2% after global-route repair (tile); 2.4% at placement on branch loop2; 1.0% after the clock tree and 2.0% after global routing (top) | R12, c097f67; R15, 6e7655c; R17, 8b1ade9 and 0b89fa5 |
+| RTL line and branch coverage | 90% | 99.3% lines, 99.0% branches (tile); 99.4% and 99.0% (top); the same on branch loop2 (99.3%, 99.0%; 99.4%, 99.1%) | sign-off coverage, c097f67 and 372bacf; loop2 at 207adbd |
+| mutants caught | 85% and 70% (control) | 96.7% and 95% (tile), 96.7% and 90% (top); 90% and 95% on branch loop2 (tile) | sign-off mutants, c097f67 and 372bacf; loop2 at ff1f872 |
 | `clk_core` skew, flat | at most 100 ps | not yet run flat; the tile's registers lie within 55 ps at SS after its tree, and the top's taps within 40 ps of the tiles' view latency | R12, c097f67; R11, 6dd0553 |
 | IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; the top's detailed route has not ended | R12 sign-off, ebe895a |
 | sign-off verdict, tile | SIGNOFF PASS | SIGNOFF FAIL only on the record's stale pending row, since removed; slack and electrical open, 25 checks passed; `runs/signoff.csv` written | R12 database, sign-off with `--record` at 640acaa |
