@@ -92,3 +92,12 @@ The worst ``clk_core`` endpoint is still ``scan_out[49]``; the next are the load
 registers to the south row's tiles (-30 ps after the clock tree), about 430 um down the spine.
 The clock taps were balanced within 30 ps, from 729.5 to 759.0 ps for ``clk_core`` with the
 tiles counted at their 188.1 ps view latency, and at 692.8 and 699.6 ps for ``tm_clk``.
+
+Detailed route
+--------------
+
+The detailed route of the global-route database (12 threads, at most 16 passes) counted 10,093
+violations after its first pass (27 minutes) and 875 after its second. In the third, at 562 with
+80% of its areas done, the kernel's out-of-memory killer stopped it at 22.3 GB, 67 minutes in,
+while a continuous-integration run on a clean clone built and simulated beside it. No routed
+database was written, so the top has no GDS and no sign-off run yet.

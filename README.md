@@ -21,8 +21,8 @@ out again (5391e8c, reverted), because its 10,326 flops need seven scan chains o
 and the tile has six. The top has new
 pins, port buffers and a cell bus down the spine (R17): after its clock tree `clk_core` misses
 by 159 ps on one scan output and by 30 ps on the load broadcast, `tm_clk` passes, and its global
-route has no overflow. Its detailed route had not ended when this was written, so the top has
-no GDS and no sign-off run yet. The open items are listed in `signoff/pending` and below.
+route has no overflow. Its detailed route reached 875 violations after two passes and was then
+stopped by the out-of-memory killer, so the top has no GDS and no sign-off run yet. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ no GDS and no sign-off run yet. The open items are listed in `signoff/pending` a
 | RTL line and branch coverage | 90% | 99.3% lines, 99.0% branches (tile); 99.4% and 99.0% (top); the same on branch loop2 (99.3%, 99.0%; 99.4%, 99.1%) | sign-off coverage, c097f67 and 372bacf; loop2 at 207adbd |
 | mutants caught | 85% and 70% (control) | 96.7% and 95% (tile), 96.7% and 90% (top); 90% and 95% on branch loop2 (tile) | sign-off mutants, c097f67 and 372bacf; loop2 at ff1f872 |
 | `clk_core` skew, flat | at most 100 ps | not yet run flat; the tile's registers lie within 55 ps at SS after its tree, and the top's taps within 40 ps of the tiles' view latency | R12, c097f67; R11, 6dd0553 |
-| IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; the top's detailed route has not ended | R12 sign-off, ebe895a |
+| IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; the top is not routed (its detailed route stopped at 875 violations after two passes, R17) | R12 sign-off, ebe895a |
 | sign-off verdict, tile | SIGNOFF PASS | SIGNOFF FAIL only on the record's stale pending row, since removed; slack and electrical open, 25 checks passed; `runs/signoff.csv` written | R12 database, sign-off with `--record` at 640acaa |
 
 ## Use
