@@ -197,6 +197,6 @@ Scan chains
 
 The branch's tile has 10,326 flops, which the six chains of the tile take as 1,721 each, against
 at most 1,500 a chain. The floorplan and scan check of the continuous-integration run on main
-at 8cad29b failed on it (``scan_chains``), so main reverted the merge. Seven chains per tile
+at 868fdb5 failed on it (``scan_chains``), so main reverted the merge. Seven chains per tile
 need a seventh pair of scan ports on the tile and seven more at the top, with the top's
 constraints, pins and chain checks.
