@@ -60,7 +60,11 @@ set_input_delay {*}$cellbus_outside -min 0 [get_ports {cb_in_valid cb_in_data[*]
 set_output_delay {*}$cellbus_outside -max 360 [get_ports {cb_out_valid cb_out_data[*]}]
 set_output_delay {*}$cellbus_outside -min 0 [get_ports {cb_out_valid cb_out_data[*]}]
 
-# scan ports, bounded like the north inputs although only shift uses them
+# scan ports
+# Only shift uses them, so they are bounded only to give every port a budget. The inputs take
+# the north inputs' 460 ps. The outputs take 200 ps, because the top's own clk_core registers
+# lie in the north band and beside the tile rows, and a chain of them ends at least 187 um
+# from the south edge, where the scan outputs are.
 # chains 0 to 49 run on clk_core and chains 50 and 51 on tm_clk
 set core_scan_in {}
 set core_scan_out {}
@@ -70,11 +74,11 @@ for {set chain 0} {$chain < 50} {incr chain} {
 }
 set_input_delay {*}$core_outside -max 460 [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 460 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$cellbus_outside -max 460 [get_ports {scan_in[50] scan_in[51]}]
 set_input_delay {*}$cellbus_outside -min 0 [get_ports {scan_in[50] scan_in[51]}]
-set_output_delay {*}$cellbus_outside -max 460 [get_ports {scan_out[50] scan_out[51]}]
+set_output_delay {*}$cellbus_outside -max 200 [get_ports {scan_out[50] scan_out[51]}]
 set_output_delay {*}$cellbus_outside -min 0 [get_ports {scan_out[50] scan_out[51]}]
 
 # tile chains

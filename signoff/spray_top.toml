@@ -21,8 +21,9 @@ name = "shift"
 sdc = ["constraints/spray_top.shift.sdc"]
 
 # budgets for the ports that the specification's limits leave out in func: the strap enters
-# with the north inputs, and the scan ports are held to the same bound although only shift
-# uses them
+# with the north inputs, and the scan inputs are held to the same bound although only shift
+# uses them. The scan outputs are held to 200 ps, since the top's own clk_core chains end
+# beside the south tile row, at least 187 um from the south edge.
 [[timing.port]]
 name = ["quadrant_id*", "scan_in*"]
 modes = ["func"]
@@ -31,7 +32,7 @@ input_ns = [0.0, 0.460]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.460]
+output_ns = [0.0, 0.200]
 
 [[inserted]]
 hold = { scan_en = 0 }
