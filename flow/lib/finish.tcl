@@ -16,6 +16,24 @@ if {$violations ne "" && $violations != 0} {
 connect_supplies
 check_supplies 0
 
+# net names apart from instance names
+# Verilog readers such as Yosys keep cells and wires in one namespace, and the top's clock
+# buffers drive nets of their own names, so such a net takes a suffix before the netlist is
+# written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  if {[$block findNet $new_name] ne "NULL"} {
+    error "net $new_name exists already"
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 write_stage 6_final
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
