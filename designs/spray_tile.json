@@ -10,7 +10,6 @@
     "rtl/tile_lookup.sv",
     "rtl/tile_search.sv",
     "rtl/tile_candidates.sv",
-    "rtl/tile_credited.sv",
     "rtl/tile_select.sv",
     "rtl/tile_inflight.sv",
     "rtl/tile_stamp.sv",

@@ -69,7 +69,6 @@ Module               Function
 ``tile_search``      least-class search with the dithered tie-break, one-hot winner
 ``tile_inflight``    64 in-flight byte counts, credit merge, eligibility registers, update
 ``tile_candidates``  per uplink: candidate counts and next-eligibility compares
-``tile_credited``    shared path for the two credited uplinks
 ``tile_stamp``       64 PSNs and restart bits, stamping
 ``tile_egress``      output registers, TM credit counters, issue control, TM link state
 ``tile_lfsr``        dither source, seeded from ``quadrant_id`` and ``tile_id``
@@ -90,22 +89,29 @@ be pipelined. The loop is kept free of compares and adders by registering eligib
 
 #. eligibility register: for each lane and uplink, whether the uplink is below the threshold
    of the descriptor now in S,
+#. mask classes: for each lane, uplink and load c below 15, whether the uplink is in the mask
+   with load c or less, registered with the mask from the load pins, which carry in L the loads
+   that the load register holds in S,
 #. search (``tile_search``): each uplink's class is its load, plus 16 when it is not eligible,
    and a six-level tree keeps at every node the half with the lower least class, or on a tie
    the half that the dither bit prefers. This gives the lowest (uplink XOR dither) among the
    least-loaded eligible uplinks, or among the mask's uplinks when none is eligible, as a
    one-hot winner. The two lowest levels compare the loads of each pair directly, and the
-   upper levels compare thermometer codes of the loads present in each half,
+   upper levels compare thermometer codes of the loads present in each half. The winner is
+   registered one-hot for P, which reads the sequence numbers with it,
 #. update: the two winner bits of each uplink select one of four prepared values for its count
    and for each lane's next eligibility.
 
 Beside the search, each uplink forms its candidate counts for no spray, lane 0, lane 1 and both
 lanes (``tile_candidates``), held at 2\ :sup:`20` - 1, and compares each against the thresholds
 of the descriptors then in L, which will be in S in the next cycle. These compares give the next
-eligibility, so a credit reaches the eligibility one cycle after it reaches the count. At most
-two uplinks receive credits in a cycle. Their counts are read through a 64-way multiplexer and
-their candidates formed, held at both ends, on a shared path (``tile_credited``), so no uplink
-needs a subtractor of its own.
+eligibility, so a credit reaches the eligibility one cycle after it reaches the count. The
+merged credits are registered for each uplink a cycle ahead, as 0 on an uplink with none, and
+each candidate count is the count plus its spray amount less that credit, held at 0 and at
+2\ :sup:`20` - 1. The three terms are reduced to two before the carry chain, so the loop holds
+one carry chain and no read of another uplink's count. The spray amounts and the credit pin
+registers are held once for every eight uplinks, and each eligibility register four times, one
+copy for each third of the load classes and one for the pair compares.
 
 The loop budget at SS is derived as follows. Of the 840 ps period, 25 ps is uncertainty, and the
 scan flop's clock-to-output (about 90 ps) and setup (about 40 ps) take 130 ps. With 5% late

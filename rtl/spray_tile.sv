@@ -52,7 +52,7 @@ module spray_tile
   logic [2*NUM_UPLINKS-1:0]                  lookup_mask;
   logic [2*THRESHOLD_WIDTH-1:0]              lookup_threshold;
   logic [2*IN_WIDTH-1:0]                     lookup_payload;
-  logic [2*NUM_UPLINKS-1:0]                  eligible;
+  logic [2*3*NUM_UPLINKS-1:0]                eligible;
   logic [2*NUM_UPLINKS-1:0]                  eligible_replica;
   logic [NUM_UPLINKS*LOAD_WIDTH-1:0]         loads;
   logic [2*UPLINK_WIDTH-1:0]                 dither;
@@ -62,7 +62,6 @@ module spray_tile
   logic [1:0]                                select_unroutable;
   logic [1:0]                                select_fallback;
   logic [2*NUM_UPLINKS-1:0]                  select_winner;
-  logic [2*UPLINK_WIDTH-1:0]                 select_uplink;
   logic [2*IN_WIDTH-1:0]                     select_payload;
   logic [1:0]                                stamp_valid;
   logic [2*OUT_WIDTH-1:0]                    stamp_desc;
@@ -153,9 +152,10 @@ module spray_tile
       .lookup_unroutable (lookup_unroutable[lane]),
       .lookup_mask       (lookup_mask[lane*NUM_UPLINKS +: NUM_UPLINKS]),
       .lookup_payload    (lookup_payload[lane*IN_WIDTH +: IN_WIDTH]),
-      .eligible          (eligible[lane*NUM_UPLINKS +: NUM_UPLINKS]),
+      .eligible          (eligible[lane*3*NUM_UPLINKS +: 3*NUM_UPLINKS]),
       .eligible_replica  (eligible_replica[lane*NUM_UPLINKS +: NUM_UPLINKS]),
       .loads             (loads),
+      .bc_load           (bc_load),
       .dither            (dither[lane*UPLINK_WIDTH +: UPLINK_WIDTH]),
       .select_valid      (select_valid[lane]),
       .select_spray      (select_spray[lane]),
@@ -163,7 +163,6 @@ module spray_tile
       .select_unroutable (select_unroutable[lane]),
       .select_fallback   (select_fallback[lane]),
       .select_winner     (select_winner[lane*NUM_UPLINKS +: NUM_UPLINKS]),
-      .select_uplink     (select_uplink[lane*UPLINK_WIDTH +: UPLINK_WIDTH]),
       .select_payload    (select_payload[lane*IN_WIDTH +: IN_WIDTH])
     );
   end
@@ -197,7 +196,7 @@ module spray_tile
     .select_config     (select_config),
     .select_unroutable (select_unroutable),
     .select_fallback   (select_fallback),
-    .select_uplink     (select_uplink),
+    .select_winner     (select_winner),
     .select_payload    (select_payload),
     .stamp_valid       (stamp_valid),
     .stamp_desc        (stamp_desc)

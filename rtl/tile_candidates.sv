@@ -5,8 +5,9 @@ module tile_candidates
 (
   input  logic [COUNT_WIDTH-1:0]         count,
   input  logic [3*(LENGTH_WIDTH+1)-1:0]  spray_length,
+  input  logic [LENGTH_WIDTH:0]          credit,
   input  logic [2*THRESHOLD_WIDTH-1:0]   threshold,
-  output logic [3*COUNT_WIDTH-1:0]       sums,
+  output logic [4*COUNT_WIDTH-1:0]       candidates,
   output logic [7:0]                     below
 );
 
@@ -14,29 +15,68 @@ module tile_candidates
   localparam int HIGH_WIDTH = COUNT_WIDTH - SUM_WIDTH;
   localparam logic [COUNT_WIDTH-1:0] COUNT_MAX = '1;
 
-  logic [COUNT_WIDTH-1:0] candidate [4];
-  logic [HIGH_WIDTH:0]    high_next;
+  logic [HIGH_WIDTH-1:0] high;
+  logic [HIGH_WIDTH:0]   high_up;
+  logic [HIGH_WIDTH:0]   high_down;
+  logic [SUM_WIDTH-1:0]  amount [4];
+  logic [COUNT_WIDTH-1:0] view [4];
 
-  assign candidate[0] = count;
+  // the high bits are shared by every sum and only take its carry or borrow
+  assign high = count[COUNT_WIDTH-1:SUM_WIDTH];
+  assign high_up = {1'b0, high} + 1'b1;
+  assign high_down = {1'b0, high} - 1'b1;
 
-  // the high bits are shared by the three sums and only take their carry
-  assign high_next = (HIGH_WIDTH + 1)'(count[COUNT_WIDTH-1:SUM_WIDTH]) + 1'b1;
+  assign amount[0] = '0;
 
-  for (genvar sum = 1; sum < 4; sum++) begin : adders
-    logic [SUM_WIDTH:0]  low;
-    logic [HIGH_WIDTH:0] high;
-
-    assign low = {1'b0, count[SUM_WIDTH-1:0]} + {1'b0, spray_length[(sum-1)*SUM_WIDTH +: SUM_WIDTH]};
-    assign high = low[SUM_WIDTH] ? high_next : {1'b0, count[COUNT_WIDTH-1:SUM_WIDTH]};
-    assign candidate[sum] = high[HIGH_WIDTH] ? COUNT_MAX : {high[HIGH_WIDTH-1:0], low[SUM_WIDTH-1:0]};
-    assign sums[(sum-1)*COUNT_WIDTH +: COUNT_WIDTH] = candidate[sum];
+  for (genvar take = 1; take < 4; take++) begin : amounts
+    assign amount[take] = spray_length[(take-1)*SUM_WIDTH +: SUM_WIDTH];
   end
 
-  // view compares for the next descriptors of both lanes
-  for (genvar lane = 0; lane < 2; lane++) begin : views
-    for (genvar sum = 0; sum < 4; sum++) begin : compares
-      assign below[4*lane + sum] = candidate[sum][COUNT_WIDTH-1 -: THRESHOLD_WIDTH]
-                                   < threshold[lane*THRESHOLD_WIDTH +: THRESHOLD_WIDTH];
+  assign view[0] = count;
+
+  for (genvar take = 0; take < 4; take++) begin : sums
+    logic [SUM_WIDTH-1:0] credit_term;
+    logic [SUM_WIDTH-1:0] partial_sum;
+    logic [SUM_WIDTH:0]   partial_carry;
+    logic [SUM_WIDTH+1:0] low;
+
+    // Count plus spray less credit, with the three low terms reduced to two so that only one
+    // carry chain sits in the loop. The credit enters as its complement with a carry-in, which
+    // puts an offset of 2^15 on the low sum: its top two bits then give a borrow (0), no
+    // change (1) or a carry (2) for the high bits.
+    assign credit_term = ~credit;
+    assign partial_sum = count[SUM_WIDTH-1:0] ^ amount[take] ^ credit_term;
+    assign partial_carry = {(count[SUM_WIDTH-1:0] & amount[take])
+                            | (count[SUM_WIDTH-1:0] & credit_term)
+                            | (amount[take] & credit_term), 1'b1};
+    assign low = {2'b0, partial_sum} + {1'b0, partial_carry};
+
+    // held at 0 and at the maximum
+    always_comb begin
+      case (low[SUM_WIDTH+1:SUM_WIDTH])
+        2'd0: candidates[take*COUNT_WIDTH +: COUNT_WIDTH] =
+                high_down[HIGH_WIDTH] ? '0 : {high_down[HIGH_WIDTH-1:0], low[SUM_WIDTH-1:0]};
+        2'd1: candidates[take*COUNT_WIDTH +: COUNT_WIDTH] = {high, low[SUM_WIDTH-1:0]};
+        default: candidates[take*COUNT_WIDTH +: COUNT_WIDTH] =
+                   high_up[HIGH_WIDTH] ? COUNT_MAX : {high_up[HIGH_WIDTH-1:0], low[SUM_WIDTH-1:0]};
+      endcase
+    end
+  end
+
+  // the next descriptors judge eligibility on the count before this cycle's credit
+  for (genvar take = 1; take < 4; take++) begin : views
+    logic [SUM_WIDTH:0] low;
+
+    assign low = {1'b0, count[SUM_WIDTH-1:0]} + {1'b0, amount[take]};
+    assign view[take] = !low[SUM_WIDTH] ? {high, low[SUM_WIDTH-1:0]}
+                        : high_up[HIGH_WIDTH] ? COUNT_MAX
+                        : {high_up[HIGH_WIDTH-1:0], low[SUM_WIDTH-1:0]};
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : lanes
+    for (genvar take = 0; take < 4; take++) begin : compares
+      assign below[4*lane + take] = view[take][COUNT_WIDTH-1 -: THRESHOLD_WIDTH]
+                                    < threshold[lane*THRESHOLD_WIDTH +: THRESHOLD_WIDTH];
     end
   end
 

@@ -4,7 +4,8 @@ module tile_search
   import spray_pkg::*;
 (
   input  logic [NUM_UPLINKS-1:0]              mask,
-  input  logic [NUM_UPLINKS-1:0]              eligible,
+  input  logic [NUM_UPLINKS*((1 << LOAD_WIDTH)-1)-1:0] members,
+  input  logic [3*NUM_UPLINKS-1:0]            eligible,
   input  logic [NUM_UPLINKS-1:0]              replica,
   input  logic [NUM_UPLINKS*LOAD_WIDTH-1:0]   loads,
   input  logic [UPLINK_WIDTH-1:0]             dither,
@@ -31,10 +32,11 @@ module tile_search
       if (limit == LOADS - 1) begin : top
         assign member_at_most[uplink][limit] = mask[uplink];
       end else begin : below
-        assign member_at_most[uplink][limit] = mask[uplink] && load[uplink] <= LOAD_WIDTH'(limit);
+        assign member_at_most[uplink][limit] = members[uplink*(LOADS-1) + limit];
       end
 
-      assign eligible_at_most[uplink][limit] = member_at_most[uplink][limit] && eligible[uplink];
+      assign eligible_at_most[uplink][limit] = member_at_most[uplink][limit]
+                                               && eligible[(limit * 3 / LOADS)*NUM_UPLINKS + uplink];
     end
   end
 

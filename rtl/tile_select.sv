@@ -13,9 +13,10 @@ module tile_select
   input  logic [NUM_UPLINKS-1:0]              lookup_mask,
   input  logic [IN_WIDTH-1:0]                 lookup_payload,
 
-  input  logic [NUM_UPLINKS-1:0]              eligible,
+  input  logic [3*NUM_UPLINKS-1:0]            eligible,
   input  logic [NUM_UPLINKS-1:0]              eligible_replica,
   input  logic [NUM_UPLINKS*LOAD_WIDTH-1:0]   loads,
+  input  logic [NUM_UPLINKS*LOAD_WIDTH-1:0]   bc_load,
   input  logic [UPLINK_WIDTH-1:0]             dither,
 
   output logic                                select_valid,
@@ -24,9 +25,10 @@ module tile_select
   output logic                                select_unroutable,
   output logic                                select_fallback,
   output logic [NUM_UPLINKS-1:0]              select_winner,
-  output logic [UPLINK_WIDTH-1:0]             select_uplink,
   output logic [IN_WIDTH-1:0]                 select_payload
 );
+
+  localparam int LOADS = 1 << LOAD_WIDTH;
 
   logic                                 spray_next;
   logic                                 gated_clk;
@@ -35,6 +37,7 @@ module tile_select
   logic                                 config_flag;
   logic                                 unroutable_flag;
   logic [NUM_UPLINKS-1:0]               mask;
+  logic [NUM_UPLINKS*(LOADS-1)-1:0]     member;
   logic                                 any_eligible;
   logic [NUM_UPLINKS-1:0]               winner;
 
@@ -82,9 +85,23 @@ module tile_select
     mask <= spray_next && reset_n ? lookup_mask : '0;
   end
 
+  // Mask members by load class, bit c set when the uplink is in the mask with load c or less.
+  // The load pins carry in L the loads that the load register holds in S. The spray and the
+  // reset are left out to spare their fanout, because the search gives no winner and no
+  // fallback flag outside the mask register, which they clear.
+  always_ff @(posedge mask_clk) begin
+    for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
+      for (int limit = 0; limit < LOADS - 1; limit++) begin
+        member[uplink*(LOADS-1) + limit] <= lookup_mask[uplink]
+                                            && bc_load[uplink*LOAD_WIDTH +: LOAD_WIDTH] <= LOAD_WIDTH'(limit);
+      end
+    end
+  end
+
   // least load among the eligible uplinks, else among the mask
   tile_search u_search (
     .mask     (mask),
+    .members  (member),
     .eligible (eligible),
     .replica  (eligible_replica),
     .loads    (loads),
@@ -95,14 +112,5 @@ module tile_select
   assign any_eligible = |(eligible_replica & mask);
   assign select_winner = winner;
   assign select_fallback = !any_eligible;
-
-  always_comb begin
-    select_uplink = '0;
-    for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
-      if (winner[uplink]) begin
-        select_uplink = select_uplink | UPLINK_WIDTH'(uplink);
-      end
-    end
-  end
 
 endmodule

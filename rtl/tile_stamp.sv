@@ -12,7 +12,7 @@ module tile_stamp
   input  logic [1:0]                select_config,
   input  logic [1:0]                select_unroutable,
   input  logic [1:0]                select_fallback,
-  input  logic [2*UPLINK_WIDTH-1:0] select_uplink,
+  input  logic [2*NUM_UPLINKS-1:0]  select_winner,
   input  logic [2*IN_WIDTH-1:0]     select_payload,
   output logic [1:0]                stamp_valid,
   output logic [2*OUT_WIDTH-1:0]    stamp_desc
@@ -22,6 +22,7 @@ module tile_stamp
   logic [1:0]              config_flag;
   logic [1:0]              unroutable_flag;
   logic [1:0]              fallback_flag;
+  logic [NUM_UPLINKS-1:0]  winner [2];
   logic [UPLINK_WIDTH-1:0] uplink [2];
   logic [IN_WIDTH-1:0]     payload [2];
   logic [PSN_WIDTH-1:0]    psn [NUM_UPLINKS];
@@ -48,7 +49,7 @@ module tile_stamp
     logic                    config_data;
     logic                    unroutable_data;
     logic                    fallback_data;
-    logic [UPLINK_WIDTH-1:0] uplink_data;
+    logic [NUM_UPLINKS-1:0]  winner_data;
     logic [IN_WIDTH-1:0]     payload_data;
 
     clock_gate u_gate (
@@ -62,24 +63,34 @@ module tile_stamp
       config_data <= select_config[lane];
       unroutable_data <= select_unroutable[lane];
       fallback_data <= select_fallback[lane];
-      uplink_data <= select_uplink[lane*UPLINK_WIDTH +: UPLINK_WIDTH];
+      winner_data <= select_winner[lane*NUM_UPLINKS +: NUM_UPLINKS];
       payload_data <= select_payload[lane*IN_WIDTH +: IN_WIDTH];
     end
 
     assign config_flag[lane] = config_data;
     assign unroutable_flag[lane] = unroutable_data;
     assign fallback_flag[lane] = fallback_data;
-    assign uplink[lane] = uplink_data;
+    assign winner[lane] = winner_data;
     assign payload[lane] = payload_data;
   end
 
-  // sequence number read; lane 1 follows lane 0 on a shared uplink
-  assign same_uplink = spray[0] && spray[1] && uplink[0] == uplink[1];
-
+  // The winners are registered one-hot, so that S ends on the search and P reads the
+  // sequence numbers without a decoder. A lane without a spray has no winner.
   for (genvar lane = 0; lane < 2; lane++) begin : reads
-    assign read_psn[lane] = psn[uplink[lane]];
-    assign read_restart[lane] = restart[uplink[lane]];
+    always_comb begin
+      uplink[lane] = '0;
+      read_psn[lane] = '0;
+      read_restart[lane] = 1'b0;
+      for (int target = 0; target < NUM_UPLINKS; target++) begin
+        uplink[lane] = uplink[lane] | (winner[lane][target] ? UPLINK_WIDTH'(target) : '0);
+        read_psn[lane] = read_psn[lane] | (winner[lane][target] ? psn[target] : '0);
+        read_restart[lane] = read_restart[lane] || (winner[lane][target] && restart[target]);
+      end
+    end
   end
+
+  // sequence number read; lane 1 follows lane 0 on a shared uplink
+  assign same_uplink = spray[0] && spray[1] && |(winner[0] & winner[1]);
 
   assign lane_psn[0] = read_psn[0];
   assign lane_restart[0] = read_restart[0];
@@ -91,8 +102,8 @@ module tile_stamp
     logic hit0;
     logic hit1;
 
-    assign hit0 = spray[0] && uplink[0] == UPLINK_WIDTH'(target);
-    assign hit1 = spray[1] && uplink[1] == UPLINK_WIDTH'(target);
+    assign hit0 = spray[0] && winner[0][target];
+    assign hit1 = spray[1] && winner[1][target];
 
     always_ff @(posedge clk_core) begin
       if (!reset_n || !tm_link_up) begin

@@ -28,7 +28,11 @@ estimate_parasitics -placement
 # electrical repair and, where the level asks for it, setup repair of the worst paths
 repair_design
 if {$place_repair_tns ne ""} {
-  repair_timing -setup -repair_tns $place_repair_tns -skip_last_gasp
+  set limits {}
+  if {[info exists place_repair_passes]} {
+    set limits [list -max_passes $place_repair_passes]
+  }
+  repair_timing -setup -repair_tns $place_repair_tns {*}$limits -skip_last_gasp
 }
 
 detailed_placement -max_displacement $place_max_displacement

@@ -30,6 +30,11 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top_module
 
+# Register copies that split a fanout carry keep on their variable, which Slang puts on the
+# wire only. The register cells get it too, or the merge of equal cells makes one register of
+# all the copies.
+setattr -set keep 1 a:keep {%ci1:+[Q]} {t:$*dff*} %i
+
 # A black box keeps the parameters of its RTL, which the netlist readers of the later
 # stages can't parse, and its views have none.
 foreach module $black_boxes {

@@ -36,9 +36,10 @@ set place_max_displacement {500 100}
 # The timing-driven mode of global placement resizes and buffers on every pass, which
 # took half an hour and a sixth more area on the tile.
 set place_timing_driven 0
-# Setup repair at placement is left to a later stage: on the tile, repair_timing had not
-# finished its first pass over one endpoint after 20 minutes.
-set place_repair_tns {}
+# Setup repair at placement works on the worst endpoint for at most 1,000 passes, which took
+# about six minutes on the tile.
+set place_repair_tns 0
+set place_repair_passes 1000
 
 # views for the top
 set view_source 6_final
