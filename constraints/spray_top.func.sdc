@@ -61,10 +61,10 @@ set_output_delay {*}$cellbus_outside -max 360 [get_ports {cb_out_valid cb_out_da
 set_output_delay {*}$cellbus_outside -min 0 [get_ports {cb_out_valid cb_out_data[*]}]
 
 # scan ports, bounded like the north inputs although only shift uses them
-# chains 0 to 49 run on clk_core and chains 50 and 51 on tm_clk
+# chains 0 to 65 run on clk_core and chains 66 and 67 on tm_clk
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 50} {incr chain} {
+for {set chain 0} {$chain < 66} {incr chain} {
   lappend core_scan_in scan_in\[$chain\]
   lappend core_scan_out scan_out\[$chain\]
 }
@@ -72,20 +72,20 @@ set_input_delay {*}$core_outside -max 460 [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max 460 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$cellbus_outside -max 460 [get_ports {scan_in[50] scan_in[51]}]
-set_input_delay {*}$cellbus_outside -min 0 [get_ports {scan_in[50] scan_in[51]}]
-set_output_delay {*}$cellbus_outside -max 460 [get_ports {scan_out[50] scan_out[51]}]
-set_output_delay {*}$cellbus_outside -min 0 [get_ports {scan_out[50] scan_out[51]}]
+set_input_delay {*}$cellbus_outside -max 460 [get_ports {scan_in[66] scan_in[67]}]
+set_input_delay {*}$cellbus_outside -min 0 [get_ports {scan_in[66] scan_in[67]}]
+set_output_delay {*}$cellbus_outside -max 460 [get_ports {scan_out[66] scan_out[67]}]
+set_output_delay {*}$cellbus_outside -min 0 [get_ports {scan_out[66] scan_out[67]}]
 
 # tile chains
 # scan_en is 0 in this mode, so no tile flop takes its scan input, and the tiles' scan
 # outputs are read only while shifting. The tile's view keeps the setup arcs of its scan
 # pins whatever scan_en is, and the top's 460 ps and the tile's 480 ps leave no time for a
-# wire from the edge to a tile row, so chains 0 to 47 are cut for setup here. Mode shift
+# wire from the edge to a tile row, so chains 0 to 63 are cut for setup here. Mode shift
 # times them, and their hold checks stay.
 set tile_scan_in {}
 set tile_scan_out {}
-for {set chain 0} {$chain < 48} {incr chain} {
+for {set chain 0} {$chain < 64} {incr chain} {
   lappend tile_scan_in scan_in\[$chain\]
   lappend tile_scan_out scan_out\[$chain\]
 }

@@ -41,17 +41,17 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set cellbus_outside [at_mean_arrival tm_clk]
 
-# chains 0 to 49 run on clk_core and chains 50 and 51 on tm_clk
+# chains 0 to 65 run on clk_core and chains 66 and 67 on tm_clk
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 50} {incr chain} {
+for {set chain 0} {$chain < 66} {incr chain} {
   lappend core_scan_in scan_in\[$chain\]
   lappend core_scan_out scan_out\[$chain\]
 }
 
 # tm_clk: cell bus and its chains
-set cellbus_inputs [get_ports {cb_in_valid cb_in_data[*] scan_in[50] scan_in[51]}]
-set cellbus_outputs [get_ports {cb_out_valid cb_out_data[*] scan_out[50] scan_out[51]}]
+set cellbus_inputs [get_ports {cb_in_valid cb_in_data[*] scan_in[66] scan_in[67]}]
+set cellbus_outputs [get_ports {cb_out_valid cb_out_data[*] scan_out[66] scan_out[67]}]
 set_input_delay {*}$cellbus_outside -max 2000 $cellbus_inputs
 set_input_delay {*}$cellbus_outside -min 0 $cellbus_inputs
 set_output_delay {*}$cellbus_outside -max 2000 $cellbus_outputs

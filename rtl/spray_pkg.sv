@@ -7,8 +7,8 @@ package spray_pkg;
   localparam int NUM_LOCAL_PORTS = 16;
   localparam int NUM_REMOTE_LOADS = 48;
   localparam int FIFO_DEPTH = 8;
-  localparam int TILE_SCAN_CHAINS = 6;
-  localparam int TOP_SCAN_CHAINS = 52;
+  localparam int TILE_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 68;
 
   // field widths
   localparam int IN_WIDTH = 96;

@@ -95,11 +95,11 @@ module spray_top (
   output logic          cb_out_valid,
   output logic [1023:0] cb_out_data,
   input  logic          scan_en,
-  // chains 48 to 51 are stitched at scan insertion and have no RTL connection
+  // chains 64 to 67 are stitched at scan insertion and have no RTL connection
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [51:0]   scan_in,
+  input  logic [67:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [51:0]   scan_out
+  output logic [67:0]   scan_out
 );
 
   // core reset
@@ -192,7 +192,7 @@ module spray_top (
   );
 
   // top chains
-  assign scan_out[51:48] = 4'b0;
+  assign scan_out[67:64] = 4'b0;
 
   // tile 0
   spray_tile u_tile0 (
@@ -215,8 +215,8 @@ module spray_top (
     .cr_uplink(cr_uplink[11:0]),
     .cr_bytes(cr_bytes[27:0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[5:0]),
-    .scan_out(scan_out[5:0])
+    .scan_in(scan_in[7:0]),
+    .scan_out(scan_out[7:0])
   );
 
   // tile 1
@@ -240,8 +240,8 @@ module spray_top (
     .cr_uplink(cr_uplink[23:12]),
     .cr_bytes(cr_bytes[55:28]),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:6]),
-    .scan_out(scan_out[11:6])
+    .scan_in(scan_in[15:8]),
+    .scan_out(scan_out[15:8])
   );
 
   // tile 2
@@ -265,8 +265,8 @@ module spray_top (
     .cr_uplink(cr_uplink[35:24]),
     .cr_bytes(cr_bytes[83:56]),
     .scan_en(scan_en),
-    .scan_in(scan_in[17:12]),
-    .scan_out(scan_out[17:12])
+    .scan_in(scan_in[23:16]),
+    .scan_out(scan_out[23:16])
   );
 
   // tile 3
@@ -290,8 +290,8 @@ module spray_top (
     .cr_uplink(cr_uplink[47:36]),
     .cr_bytes(cr_bytes[111:84]),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:18]),
-    .scan_out(scan_out[23:18])
+    .scan_in(scan_in[31:24]),
+    .scan_out(scan_out[31:24])
   );
 
   // tile 4
@@ -315,8 +315,8 @@ module spray_top (
     .cr_uplink(cr_uplink[59:48]),
     .cr_bytes(cr_bytes[139:112]),
     .scan_en(scan_en),
-    .scan_in(scan_in[29:24]),
-    .scan_out(scan_out[29:24])
+    .scan_in(scan_in[39:32]),
+    .scan_out(scan_out[39:32])
   );
 
   // tile 5
@@ -340,8 +340,8 @@ module spray_top (
     .cr_uplink(cr_uplink[71:60]),
     .cr_bytes(cr_bytes[167:140]),
     .scan_en(scan_en),
-    .scan_in(scan_in[35:30]),
-    .scan_out(scan_out[35:30])
+    .scan_in(scan_in[47:40]),
+    .scan_out(scan_out[47:40])
   );
 
   // tile 6
@@ -365,8 +365,8 @@ module spray_top (
     .cr_uplink(cr_uplink[83:72]),
     .cr_bytes(cr_bytes[195:168]),
     .scan_en(scan_en),
-    .scan_in(scan_in[41:36]),
-    .scan_out(scan_out[41:36])
+    .scan_in(scan_in[55:48]),
+    .scan_out(scan_out[55:48])
   );
 
   // tile 7
@@ -390,8 +390,8 @@ module spray_top (
     .cr_uplink(cr_uplink[95:84]),
     .cr_bytes(cr_bytes[223:196]),
     .scan_en(scan_en),
-    .scan_in(scan_in[47:42]),
-    .scan_out(scan_out[47:42])
+    .scan_in(scan_in[63:56]),
+    .scan_out(scan_out[63:56])
   );
 
 endmodule

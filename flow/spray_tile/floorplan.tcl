@@ -34,9 +34,9 @@ place_edge_pins $descriptor_pins west {M4 M6} $margin [expr {$margin + $core_hei
 # Scan inputs lie at the north end and scan outputs at the south end, as the top's
 # chains run, and the clock pin sits in the middle of the load broadcast.
 set load_pins [bus_bits bc_load 0 255]
-set spine_pins [concat scan_en [bus_bits scan_in 0 5] [bus_bits tile_id 0 2] [bus_bits quadrant_id 0 1] rst_n \
+set spine_pins [concat scan_en [bus_bits scan_in 0 7] [bus_bits tile_id 0 2] [bus_bits quadrant_id 0 1] rst_n \
   [bus_bits cr_valid 0 1] [bus_bits cr_uplink 0 11] [bus_bits cr_bytes 0 27] \
-  [lrange $load_pins 0 127] clk_core [lrange $load_pins 128 255] [bus_bits scan_out 0 5]]
+  [lrange $load_pins 0 127] clk_core [lrange $load_pins 128 255] [bus_bits scan_out 0 7]]
 place_edge_pins $spine_pins east {M4 M6} $margin [expr {$margin + $core_height}]
 
 check_pins_placed

@@ -26,10 +26,10 @@ set lowest_signal_layer M2
 set max_routing_layer M6
 
 # placement
-# six chains of clk_core, each from scan_in[k] to scan_out[k]
+# eight chains of clk_core, each from scan_in[k] to scan_out[k]
 set scan_chains {clk_core {
-  {scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]}
-  {scan_in[3] scan_out[3]} {scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]}
+  {scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}
+  {scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]} {scan_in[6] scan_out[6]} {scan_in[7] scan_out[7]}
 }}
 set place_density 0.62
 set place_max_displacement {500 100}

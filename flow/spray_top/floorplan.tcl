@@ -76,7 +76,7 @@ for {set lane 0} {$lane < 16} {incr lane} {
 }
 place_edge_pins [concat [bus_bits egs_occupancy 0 255] [bus_bits egs_credit 0 255]] north {M5} \
   $span_low [expr {$spine_low - $beside}]
-place_edge_pins [concat scan_en [bus_bits scan_in 0 51] [bus_bits quadrant_id 0 1] rst_core_n \
+place_edge_pins [concat scan_en [bus_bits scan_in 0 67] [bus_bits quadrant_id 0 1] rst_core_n \
   [lrange $credit_returns 0 167]] north {M5} [expr {$spine_low - $beside}] $spine_low
 place_edge_pins [concat [bus_bits cb_in_data 0 511] clk_core tm_clk tm_rst_n cb_in_valid \
   [bus_bits cb_in_data 512 1023]] north {M5 M7} $spine_low $spine_high
@@ -88,7 +88,7 @@ place_edge_pins [bus_bits rl_load 0 191] north {M5} [expr {$spine_high + $beside
 # chains end in the south band and at the tiles' spine edges, stand west of the bus.
 place_edge_pins [concat [bus_bits cb_out_data 0 511] [bus_bits scan_out 0 2] cb_out_valid \
   [bus_bits cb_out_data 512 1023]] south {M5 M7} $spine_low $spine_high
-place_edge_pins [bus_bits scan_out 3 51] south {M5} [expr {$spine_low - $beside}] $spine_low
+place_edge_pins [bus_bits scan_out 3 67] south {M5} [expr {$spine_low - $beside}] $spine_low
 
 check_pins_placed
 

@@ -33,10 +33,10 @@ set lowest_signal_layer M2
 set max_routing_layer M7
 
 # placement
-# the top's own chains; chains 0 to 47 pass through the tiles in the RTL
+# the top's own chains; chains 0 to 63 pass through the tiles in the RTL
 set scan_chains {
-  clk_core {{scan_in[48] scan_out[48]} {scan_in[49] scan_out[49]}}
-  tm_clk {{scan_in[50] scan_out[50]} {scan_in[51] scan_out[51]}}
+  clk_core {{scan_in[64] scan_out[64]} {scan_in[65] scan_out[65]}}
+  tm_clk {{scan_in[66] scan_out[66]} {scan_in[67] scan_out[67]}}
 }
 set place_density 0.60
 set place_max_displacement {500 100}
