@@ -9,13 +9,13 @@ sims: scan-shift-tile scan-shift-top four-state
 # scan shift on the placed netlists, from scan_in to scan_out of every chain
 scan-shift-tile:
 	@mkdir -p $(SIMS)
-	python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_TILE_NETLIST) --chains 6 \
+	python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_TILE_NETLIST) --chains 8 \
 	  --out $(SIMS)/scan_shift/spray_tile 2>&1 | tee $(SIMS)/scan_shift.spray_tile.txt
 
 scan-shift-top:
 	@mkdir -p $(SIMS)
 	python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_TOP_NETLIST) \
-	  --tile-netlist $(SCAN_SHIFT_TILE_NETLIST) --chains 52 \
+	  --tile-netlist $(SCAN_SHIFT_TILE_NETLIST) --chains 68 \
 	  --out $(SIMS)/scan_shift/spray_top 2>&1 | tee $(SIMS)/scan_shift.spray_top.txt
 
 # reset of the RTL in four-state simulation
@@ -40,8 +40,8 @@ sims-bad:
 	    echo "$$level: no passing scan shift run in $$original"; exit 1; \
 	  fi; \
 	  case $$level in \
-	    spray_tile) netlist=$(SCAN_SHIFT_TILE_NETLIST); width=6; tile=() ;; \
-	    spray_top) netlist=$(SCAN_SHIFT_TOP_NETLIST); width=52; tile=(--tile-netlist $(SCAN_SHIFT_TILE_NETLIST)) ;; \
+	    spray_tile) netlist=$(SCAN_SHIFT_TILE_NETLIST); width=8; tile=() ;; \
+	    spray_top) netlist=$(SCAN_SHIFT_TOP_NETLIST); width=68; tile=(--tile-netlist $(SCAN_SHIFT_TILE_NETLIST)) ;; \
 	    *) echo "unknown level $$level"; exit 1 ;; \
 	  esac; \
 	  name=$$level.$$damage.$$chain; \

@@ -646,7 +646,8 @@ set tile_items {
   }
 
   scan_chains {
-    check_scan_chains {{0 clk_core} {1 clk_core} {2 clk_core} {3 clk_core} {4 clk_core} {5 clk_core}} 1500
+    check_scan_chains {{0 clk_core} {1 clk_core} {2 clk_core} {3 clk_core} {4 clk_core} {5 clk_core}
+      {6 clk_core} {7 clk_core}} 1500
   }
 
   scan_ports {
@@ -657,7 +658,7 @@ set tile_items {
         lappend ports [$bterm getName]
       }
     }
-    list [expr {[llength $ports] == 12}] "[llength $ports] scan_in/scan_out ports, 12 for six chains"
+    list [expr {[llength $ports] == 16}] "[llength $ports] scan_in/scan_out ports, 16 for eight chains"
   }
 
   pin_margin {
@@ -894,7 +895,7 @@ set top_items {
   }
 
   scan_chains {
-    check_scan_chains {{48 clk_core} {49 clk_core} {50 tm_clk} {51 tm_clk}} 1500
+    check_scan_chains {{64 clk_core} {65 clk_core} {66 tm_clk} {67 tm_clk}} 1500
   }
 }
 

@@ -93,16 +93,16 @@ if {$level eq "spray_tile"} {
   $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 60000}]]
   puts "die 60 um taller"
 
-  # a tm_clk flop of chain 50 moved to clk_core
+  # a tm_clk flop of chain 66 moved to clk_core
   set clock [[$block findBTerm clk_core] getNet]
-  set chain [[$block findBTerm {scan_in[50]}] getNet]
+  set chain [[$block findBTerm {scan_in[66]}] getNet]
   foreach iterm [$chain getITerms] {
     if {[[$iterm getMTerm] getName] ne "SI"} continue
     set flop [$iterm getInst]
     set pin [$flop findITerm CLK]
     $pin disconnect
     $pin connect $clock
-    puts "[$flop getName] of chain 50 clocked by clk_core"
+    puts "[$flop getName] of chain 66 clocked by clk_core"
     break
   }
 } else {

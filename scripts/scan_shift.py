@@ -115,7 +115,7 @@ def main():
         if record["error"]:
             problems.append(f"chain {record['chain']} {record['error']}")
         elif tile_records is not None:
-            # chains 6t to 6t + 5 pass through tile t, and the rest are the top's own
+            # chains 8t to 8t + 7 pass through tile t, and the rest are the top's own
             tile_width = len(tile_records)
             expected = ([f"u_tile{record['chain'] // tile_width}"]
                         if record["chain"] < tile_width * len(tile_names) else [])

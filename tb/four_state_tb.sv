@@ -35,7 +35,7 @@ module four_state_tb;
   logic cb_in_valid = 1'b0;
   logic [1023:0] cb_in_data = '0;
   logic scan_en = 1'b0;
-  logic [51:0] scan_in = '0;
+  logic [67:0] scan_in = '0;
 
   wire [2*TILES-1:0] ing_credit;
   wire [TILES-1:0] ing_rx_ready;
@@ -44,7 +44,7 @@ module four_state_tb;
   wire [TILES-1:0] tmd_tx_ready;
   wire cb_out_valid;
   wire [1023:0] cb_out_data;
-  wire [51:0] scan_out;
+  wire [67:0] scan_out;
 
   spray_top dut (
     .clk_core(clk_core), .tm_clk(tm_clk), .rst_core_n(rst_core_n), .tm_rst_n(tm_rst_n),

@@ -14,11 +14,11 @@ module scan_shift_tb;
 
   `include "scan_shift_dut.svh"
 
-  // marker 1110, the chain number in six bit pairs, then alternating bits
+  // marker 1110, the chain number in seven bit pairs, then alternating bits
   function automatic logic pattern(int chain, int position);
     logic value;
     if (position < 4) return position != 3;
-    if (position < 16) begin
+    if (position < 18) begin
       value = chain[(position - 4) / 2];
       return position % 2 ? !value : value;
     end

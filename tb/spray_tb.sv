@@ -60,8 +60,8 @@ module spray_tb;
   logic cb_out_valid;
   logic [1023:0] cb_out_data;
   logic scan_en = 1'b0;
-  logic [51:0] scan_in = '0;
-  logic [51:0] scan_out;
+  logic [67:0] scan_in = '0;
+  logic [67:0] scan_out;
 
   spray_top dut (
     .clk_core(clk_core), .tm_clk(tm_clk), .rst_core_n(rst_core_n), .tm_rst_n(tm_rst_n),
