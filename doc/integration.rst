@@ -66,7 +66,7 @@ clock cells. The chip top's own drop to the bumps adds to these.
 Scan
 ----
 
-The block has 52 scan chains. Chains 6\ *t* to 6\ *t* + 5 run through tile *t*, chains 48 and 49
-hold the top's ``clk_core`` registers and chains 50 and 51 its ``tm_clk`` registers. Each chain
+The block has 68 scan chains. Chains 8\ *t* to 8\ *t* + 7 run through tile *t*, chains 64 and 65
+hold the top's ``clk_core`` registers and chains 66 and 67 its ``tm_clk`` registers. Each chain
 holds one clock domain, so chains of different domains must be shifted with their own clocks.
 ``scan_en`` also enables every clock gate.

@@ -309,12 +309,12 @@ Port                                   Dir    Clock      Function
 ``cb_out_valid``                       out    tm_clk     cell valid out
 ``cb_out_data[1023:0]``                out    tm_clk     cell data out
 ``scan_en``                            in     both       scan shift enable, 0 in function
-``scan_in[51:0]``                      in     both       scan chain inputs
-``scan_out[51:0]``                     out    both       scan chain outputs
+``scan_in[67:0]``                      in     both       scan chain inputs
+``scan_out[67:0]``                     out    both       scan chain outputs
 =====================================  =====  =========  ==========================================
 
-Tile *t* is 0 to 7. Scan chains 6\ *t* to 6\ *t* + 5 pass through tile *t*, chains 48 and 49
-hold the top's ``clk_core`` registers and chains 50 and 51 its ``tm_clk`` registers.
+Tile *t* is 0 to 7. Scan chains 8\ *t* to 8\ *t* + 7 pass through tile *t*, chains 64 and 65
+hold the top's ``clk_core`` registers and chains 66 and 67 its ``tm_clk`` registers.
 
 Ports of spray_tile
 -------------------
@@ -341,8 +341,8 @@ Pin                                    Dir    Function
 ``cr_uplink[11:0]``                    in     uplink of each return
 ``cr_bytes[27:0]``                     in     bytes of each return
 ``scan_en``                            in     scan shift enable
-``scan_in[5:0]``                       in     scan chain inputs
-``scan_out[5:0]``                      out    scan chain outputs
+``scan_in[7:0]``                       in     scan chain inputs
+``scan_out[7:0]``                      out    scan chain outputs
 =====================================  =====  ==========================================
 
 Every tile input is registered at the pin and every output is driven by a register. The ready
