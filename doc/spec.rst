@@ -196,8 +196,13 @@ delay from the clock ports to those registers is therefore a balancing requireme
 integration (Integration notes).
 
 Scan is full scan, with every flop swapped to ``SDFHx1``. Each chain holds one clock domain and at
-most about 1,500 flops, and is stitched by location. Each tile has six chains, brought to top
+most about 1,500 flops, and is stitched by location. Each tile has eight chains, brought to top
 ports, and the top has two chains in each clock domain.
+
+The tile's chain count follows from its flop count. The placed tile of branch loop3 at commit
+6a0daff holds 10,326 flops, which six chains would take as 1,721 each. Eight chains take 1,291
+each (the last 1,289), so the tile can gain 1,674 flops, for further register copies in the loop,
+before a chain passes 1,500.
 
 Power grid and IR drop
 ----------------------
