@@ -202,7 +202,8 @@ ports, and the top has two chains in each clock domain.
 The tile's chain count follows from its flop count. The placed tile of branch loop3 at commit
 6a0daff holds 10,326 flops, which six chains would take as 1,721 each. Eight chains take 1,291
 each (the last 1,289), so the tile can gain 1,674 flops, for further register copies in the loop,
-before a chain passes 1,500.
+before a chain passes 1,500. The top's own 3,620 flops, placed at the same commit, fill its two
+``clk_core`` chains with 784 flops each and its two ``tm_clk`` chains with 1,026 each.
 
 Power grid and IR drop
 ----------------------
