@@ -26,19 +26,20 @@ set lowest_signal_layer M2
 set max_routing_layer M6
 
 # placement
-# six chains of clk_core, each from scan_in[k] to scan_out[k]
+# eight chains of clk_core, each from scan_in[k] to scan_out[k]
 set scan_chains {clk_core {
-  {scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]}
-  {scan_in[3] scan_out[3]} {scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]}
+  {scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}
+  {scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]} {scan_in[6] scan_out[6]} {scan_in[7] scan_out[7]}
 }}
 set place_density 0.62
 set place_max_displacement {500 100}
 # The timing-driven mode of global placement resizes and buffers on every pass, which
 # took half an hour and a sixth more area on the tile.
 set place_timing_driven 0
-# Setup repair at placement is left to a later stage: on the tile, repair_timing had not
-# finished its first pass over one endpoint after 20 minutes.
-set place_repair_tns {}
+# Setup repair at placement works on the worst endpoint for at most 1,000 passes, which took
+# about six minutes on the tile.
+set place_repair_tns 0
+set place_repair_passes 1000
 
 # views for the top
 set view_source 6_final
