@@ -15,6 +15,11 @@ package spray_bench_pkg;
   localparam int ERROR_LIMIT = 20;
   localparam int DITHER_SAMPLES = 256;
   localparam int DITHER_SHIFT = 32;
+  localparam int WALK_SLOTS = 8;
+  localparam int WALK_QUEUE = 3;
+  localparam int WALK_AUDITS = 5;
+  localparam int WALK_BOTH_MIN = 8;
+  localparam int WALK_RAMP_LIMIT = 4000;
 
   localparam int CELLS_IDLE = 0;
   localparam int CELLS_TOGGLE = 1;
@@ -202,6 +207,23 @@ package spray_bench_pkg;
     int tie_group_count = 0;
     logic [63:0] tie_mask [4];
     int tie_wins [4][NUM_UPLINKS];
+
+    // count walk: one uplink per slot and group, counts walked through their whole range
+    bit walk_on = 0;
+    int walk_uplink [WALK_SLOTS];
+    int walk_planned [NUM_TILES][WALK_SLOTS];
+    int walk_recent [NUM_TILES][WALK_SLOTS][8];
+    int walk_chosen [NUM_TILES][2];
+    int walk_credit_cycle [NUM_TILES][8];
+    int walk_credit_uplink [NUM_TILES][8][2];
+    int walk_count_1 [NUM_TILES][NUM_UPLINKS];
+    logic [31:0] walk_carry_up [NUM_TILES][NUM_UPLINKS];
+    logic [31:0] walk_carry_down [NUM_TILES][NUM_UPLINKS];
+    bit walk_held [NUM_TILES][NUM_UPLINKS];
+    bit walk_emptied [NUM_TILES][NUM_UPLINKS];
+    int walk_hits [NUM_TILES][NUM_UPLINKS][4];
+    int walk_merged_both [NUM_TILES][NUM_UPLINKS];
+    int walk_audits [NUM_TILES][NUM_UPLINKS];
 
     // descriptors
     function ingress_desc_t make_data(int tile, int lane, int group, int length);
@@ -453,6 +475,7 @@ package spray_bench_pkg;
       end
       tmd_rx_ready[tile] = tm_ready[tile];
       up = tmd_tx_ready[tile] === 1'b1 && tm_ready[tile];
+      walk_chosen[tile] = '{-1, -1};
 
       for (int k = 0; k < 2; k++) begin
         pulse[k] = 0;
@@ -503,6 +526,7 @@ package spray_bench_pkg;
       end
       tmd_credit[tile] = {pulse[1], pulse[0]};
       tm_up[tile] = up;
+      if (walk_on) walk_note(tile, cycle - 2);
     endfunction
 
     // a stamped descriptor taken by the traffic manager
@@ -519,6 +543,7 @@ package spray_bench_pkg;
       s_cycle = cycle - 2;
       if (seen[FLAG_RESTART]) restarts_seen[tile]++;
       if (seen[FLAG_UNROUTABLE] || seen[FLAG_CONFIG]) return;
+      walk_chosen[tile][lane] = uplink;
 
       if (!return_hold_groups[group]) begin
         entry.uplink = uplink;
@@ -608,6 +633,10 @@ package spray_bench_pkg;
         ucr_uplink[6*(2*tile + j) +: 6] = 6'(uplink[j]);
         ucr_bytes[14*(2*tile + j) +: 14] = 14'(bytes[j]);
       end
+
+      // a return on ucr in cycle c reaches the counts in c + 3
+      walk_credit_cycle[tile][(cycle + 3) % 8] = cycle + 3;
+      for (int j = 0; j < 2; j++) walk_credit_uplink[tile][(cycle + 3) % 8][j] = valid[j] ? uplink[j] : -1;
     endfunction
 
     // checks on the tile's own outputs after the model has seen the cycle
@@ -1050,6 +1079,7 @@ package spray_bench_pkg;
       int floor_uplink;
       int saturate_group;
       int floor_group;
+      cycle_limit = 24000;
       start_up();
       saturate_group = NUM_GROUPS - 2;
       floor_group = NUM_GROUPS - 1;
@@ -1164,6 +1194,316 @@ package spray_bench_pkg;
         require(model.tiles[tile], COVER_INELIGIBLE_SKIPPED);
         require(model.tiles[tile], COVER_FALLBACK);
       end
+
+      wait_returns(200);
+      count_walk();
+    endtask
+
+    // count walk
+
+    // credits that reached the counts in S cycle s, by the lanes that sprayed their uplink
+    function void walk_note(int tile, int s);
+      int slot;
+      int uplink;
+      int lanes;
+      bit merged;
+      slot = s % 8;
+      if (walk_credit_cycle[tile][slot] != s) return;
+      merged = walk_credit_uplink[tile][slot][0] >= 0 &&
+               walk_credit_uplink[tile][slot][0] == walk_credit_uplink[tile][slot][1];
+      for (int j = 0; j < 2; j++) begin
+        uplink = walk_credit_uplink[tile][slot][j];
+        if (uplink < 0 || (j == 1 && merged)) continue;
+        lanes = int'(walk_chosen[tile][0] == uplink) + 2 * int'(walk_chosen[tile][1] == uplink);
+        walk_hits[tile][uplink][lanes]++;
+        if (merged && lanes == 3) walk_merged_both[tile][uplink]++;
+      end
+    endfunction
+
+    // count crossings of each multiple of 2^15
+    function void walk_track(int tile);
+      int now;
+      int previous;
+      for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
+        now = model.tiles[tile].count[uplink];
+        previous = walk_count_1[tile][uplink];
+        if ((now >> 15) > (previous >> 15)) walk_carry_up[tile][uplink][now >> 15] = 1;
+        if ((now >> 15) < (previous >> 15)) walk_carry_down[tile][uplink][previous >> 15] = 1;
+        if (now == COUNT_MAX) walk_held[tile][uplink] = 1;
+        if (now == 0 && previous > 0) walk_emptied[tile][uplink] = 1;
+        walk_count_1[tile][uplink] = now;
+      end
+    endfunction
+
+    task walk_settle();
+      wait_drained(200);
+      wait_returns(200);
+      wait_cycles(6);
+    endtask
+
+    function int walk_length(bit up);
+      if (!up) return random_range(0, 2047);
+      return chance(70) ? random_range(8192, 16383) : random_range(0, 8191);
+    endfunction
+
+    // A return pushed now reaches the counts in the S cycle of the descriptor behind the FIFO
+    // head, so a credit aimed at that descriptor's uplink lands with its spray.
+    function int walk_landing(int tile, int lane);
+      lane_model path;
+      ingress_desc_t desc;
+      path = model.tiles[tile].lane[lane];
+      if (path.fifo.size() < 2) return -1;
+      desc = path.fifo[1].desc;
+      if (desc_kind(desc) != KIND_DATA || desc_group(desc) >= WALK_SLOTS) return -1;
+      return desc_group(desc);
+    endfunction
+
+    // A credit is left out where it could take the count below 0 before the sprays ahead of it
+    // land. The model's count already holds the returns pushed four or more cycles ago.
+    function void walk_credit(int tile, int slot, int bytes, bit floor_ok);
+      int pending;
+      return_t entry;
+      if (slot < 0) return;
+      pending = 0;
+      for (int age = 0; age < 4; age++) pending += walk_recent[tile][slot][(cycle - age) % 8];
+      if (!floor_ok && model.tiles[tile].count[walk_uplink[slot]] - pending - bytes < 0) return;
+      entry.uplink = walk_uplink[slot];
+      entry.bytes = bytes;
+      entry.due = cycle + 1;
+      returns[tile].push_back(entry);
+      walk_recent[tile][slot][cycle % 8] += bytes;
+      walk_planned[tile][slot] -= bytes;
+    endfunction
+
+    function bit walk_open(int tile, int slot, int goal, bit up);
+      return up ? walk_planned[tile][slot] < goal : walk_planned[tile][slot] > goal;
+    endfunction
+
+    function int walk_pick(int tile, int goal, bit up, int other);
+      int choices [$];
+      for (int slot = 0; slot < WALK_SLOTS; slot++)
+        if (slot != other && walk_open(tile, slot, goal, up)) choices.push_back(slot);
+      if (choices.size() == 0) return -1;
+      return choices[random_range(0, choices.size() - 1)];
+    endfunction
+
+    function bit walk_run_open(int tile, int run [2], int goal, bit up);
+      for (int k = 0; k < 2; k++)
+        if (run[k] >= 0 && !walk_open(tile, run[k], goal, up)) return 0;
+      return run[0] >= 0 || run[1] >= 0;
+    endfunction
+
+    // Pairs in runs of 4 to 10 on one uplink from both lanes, from one lane, or from each lane to
+    // its own uplink, with credits aimed at the uplinks of the pairs in S. Going up the sprays
+    // outweigh the credits, going down the credits outweigh them.
+    task walk_ramp(int goal, bit up, bit floor_ok);
+      int run_left [NUM_TILES];
+      int run_slot [NUM_TILES][2];
+      int first;
+      int second;
+      int length [2];
+      int landing [2];
+      int start;
+      bit busy;
+
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        pipe_lockstep[tile] = 1;
+        run_left[tile] = 0;
+        for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+          walk_planned[tile][slot] = model.tiles[tile].count[walk_uplink[slot]];
+          for (int i = 0; i < 8; i++) walk_recent[tile][slot][i] = 0;
+        end
+      end
+      start = cycle;
+      do begin
+        busy = 0;
+        for (int tile = 0; tile < NUM_TILES; tile++) begin
+          for (int slot = 0; slot < WALK_SLOTS; slot++) walk_recent[tile][slot][cycle % 8] = 0;
+
+          // sprays
+          if (run_left[tile] == 0 || !walk_run_open(tile, run_slot[tile], goal, up)) begin
+            run_left[tile] = random_range(4, 10);
+            first = walk_pick(tile, goal, up, -1);
+            second = walk_pick(tile, goal, up, first);
+            case (random_range(0, 19))
+              0, 1, 2, 3, 4, 5, 6, 7: run_slot[tile] = '{first, first};
+              8, 9, 10, 11, 12, 13: run_slot[tile] = second < 0 ? '{first, first} : '{first, second};
+              14, 15, 16: run_slot[tile] = '{first, -1};
+              default: run_slot[tile] = '{-1, first};
+            endcase
+          end
+          if (run_slot[tile][0] >= 0 || run_slot[tile][1] >= 0) busy = 1;
+          if (script[tile][0].size() < WALK_QUEUE && (run_slot[tile][0] >= 0 || run_slot[tile][1] >= 0)) begin
+            for (int k = 0; k < 2; k++) begin
+              if (run_slot[tile][k] < 0) begin
+                script[tile][k].push_back(make_read(tile, k, 0));
+              end else begin
+                length[k] = walk_length(up);
+                script[tile][k].push_back(make_data(tile, k, run_slot[tile][k], length[k]));
+                walk_planned[tile][run_slot[tile][k]] += length[k];
+              end
+            end
+            run_left[tile]--;
+          end
+
+          // credits
+          for (int k = 0; k < 2; k++) landing[k] = walk_landing(tile, k);
+          if (landing[0] < 0) landing[0] = landing[1];
+          if (up) begin
+            if (chance(60)) walk_credit(tile, landing[0], random_range(0, 16383), floor_ok);
+            if (chance(30)) walk_credit(tile, chance(50) ? landing[0] : landing[1], random_range(0, 16383), floor_ok);
+          end else begin
+            for (int k = 0; k < 2; k++) begin
+              if (landing[k] < 0 || !walk_open(tile, landing[k], goal, up)) landing[k] = walk_pick(tile, goal, up, -1);
+              if (landing[k] >= 0) busy = 1;
+            end
+            if (chance(30)) landing[1] = landing[0];
+            walk_credit(tile, landing[0], random_range(4096, 16383), floor_ok);
+            walk_credit(tile, landing[1], random_range(4096, 16383), floor_ok);
+          end
+        end
+        @(core_tick);
+        if (cycle - start > WALK_RAMP_LIMIT) begin
+          fail($sformatf("setup: count walk toward %0d did not end", goal));
+          busy = 0;
+        end
+      end while (busy);
+      walk_settle();
+    endtask
+
+    task walk_threshold(int kib);
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        pipe_lockstep[tile] = 0;
+        for (int slot = 0; slot < WALK_SLOTS; slot++)
+          script[tile][slot % 2].push_back(make_write(tile, slot % 2, slot, 64'(1) << walk_uplink[slot], 10'(kib)));
+      end
+      walk_settle();
+    endtask
+
+    // Each count is brought to one byte under kib KiB and read on both lanes through the fallback
+    // flag of its single-uplink group, once there and once a byte higher, so that a count off by
+    // any amount changes one of the two readings. The byte in between comes from both lanes, from
+    // lane 0 or from lane 1 (variant 0, 1, 2).
+    task walk_audit(int kib, int variant);
+      int target;
+      int change;
+      int part;
+      int uplink;
+
+      target = kib * 1024 - 1;
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        pipe_lockstep[tile] = 0;
+        for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+          uplink = walk_uplink[slot];
+          change = target - model.tiles[tile].count[uplink];
+          while (change > 0) begin
+            part = change > 16383 ? 16383 : change;
+            script[tile][slot % 2].push_back(make_data(tile, slot % 2, slot, part));
+            change -= part;
+          end
+          while (change < 0) begin
+            part = -change > 16383 ? 16383 : -change;
+            push_return(tile, uplink, part);
+            change += part;
+          end
+          script[tile][slot % 2].push_back(make_write(tile, slot % 2, slot, 64'(1) << uplink, 10'(kib)));
+        end
+      end
+      walk_settle();
+
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        pipe_lockstep[tile] = 1;
+        for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+          if (model.tiles[tile].count[walk_uplink[slot]] != target)
+            fail($sformatf("setup: tile %0d uplink %0d count %0d before the reading at %0d KiB", tile,
+                           walk_uplink[slot], model.tiles[tile].count[walk_uplink[slot]], kib));
+          push_pair(tile, make_data(tile, 0, slot, 0), make_data(tile, 1, slot, 0));
+          case (variant % 3)
+            0: push_pair(tile, make_data(tile, 0, slot, 1), make_data(tile, 1, slot, 0));
+            1: push_pair(tile, make_data(tile, 0, slot, 1), make_read(tile, 1, slot));
+            default: push_pair(tile, make_read(tile, 0, slot), make_data(tile, 1, slot, 1));
+          endcase
+          push_pair(tile, make_data(tile, 0, slot, 0), make_data(tile, 1, slot, 0));
+        end
+      end
+      walk_settle();
+
+      for (int tile = 0; tile < NUM_TILES; tile++)
+        for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+          if (model.tiles[tile].count[walk_uplink[slot]] != target + 1)
+            fail($sformatf("setup: tile %0d uplink %0d count %0d after the reading at %0d KiB", tile,
+                           walk_uplink[slot], model.tiles[tile].count[walk_uplink[slot]], kib));
+          walk_audits[tile][walk_uplink[slot]]++;
+        end
+    endtask
+
+    // Every count goes from 0 through each multiple of 2^15 to the hold at 2^20 - 1, and back down
+    // through each of them to 0, eight uplinks at a time, one in each eighth. The readings at 352
+    // and 704 KiB and at 32 KiB put the extra byte across a multiple of 2^15, with the high bits
+    // below it at 01010, 10101 and 00000.
+    task count_walk();
+      int fewest;
+      // Both stay set after the walk. Verilator 5.046 dropped these stores as dead while this task
+      // cleared them again at its end, although other processes read them in between.
+      return_hold_groups = '1;
+      walk_on = 1;
+      for (int tile = 0; tile < NUM_TILES; tile++)
+        for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
+          walk_count_1[tile][uplink] = model.tiles[tile].count[uplink];
+          walk_carry_up[tile][uplink] = '0;
+          walk_carry_down[tile][uplink] = '0;
+          walk_held[tile][uplink] = 0;
+          walk_emptied[tile][uplink] = 0;
+          walk_merged_both[tile][uplink] = 0;
+          walk_audits[tile][uplink] = 0;
+          for (int lanes = 0; lanes < 4; lanes++) walk_hits[tile][uplink][lanes] = 0;
+        end
+
+      for (int batch = 0; batch < NUM_UPLINKS / WALK_SLOTS; batch++) begin
+        for (int slot = 0; slot < WALK_SLOTS; slot++) walk_uplink[slot] = WALK_SLOTS * slot + batch;
+        for (int tile = 0; tile < NUM_TILES; tile++) begin
+          pipe_lockstep[tile] = 0;
+          for (int slot = 0; slot < WALK_SLOTS; slot++)
+            for (int left = model.tiles[tile].count[walk_uplink[slot]]; left > 0; left -= 16383)
+              push_return(tile, walk_uplink[slot], 16383);
+        end
+        walk_threshold(1023);
+        walk_ramp(352 * 1024 - 20000, 1, 0);
+        walk_audit(352, batch);
+        walk_ramp(704 * 1024 - 20000, 1, 0);
+        walk_audit(704, batch + 1);
+        walk_threshold(1023);
+        walk_ramp(COUNT_MAX + 65536, 1, 0);
+        walk_audit(1023, batch + 2);
+        walk_ramp(40000, 0, 0);
+        walk_audit(32, batch);
+        walk_ramp(-65536, 0, 1);
+        walk_audit(1, batch + 1);
+        for (int tile = 0; tile < NUM_TILES; tile++)
+          for (int slot = 0; slot < WALK_SLOTS; slot++) push_return(tile, walk_uplink[slot], 16383);
+        walk_settle();
+      end
+
+      fewest = 1 << 30;
+      for (int tile = 0; tile < NUM_TILES; tile++)
+        for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
+          if (walk_hits[tile][uplink][3] < fewest) fewest = walk_hits[tile][uplink][3];
+          if (walk_carry_up[tile][uplink][31:1] != '1 || walk_carry_down[tile][uplink][31:1] != '1)
+            fail($sformatf("tile %0d uplink %0d: count crossed multiples of 2^15 up %b, down %b", tile, uplink,
+                           walk_carry_up[tile][uplink][31:1], walk_carry_down[tile][uplink][31:1]));
+          if (!walk_held[tile][uplink] || !walk_emptied[tile][uplink])
+            fail($sformatf("tile %0d uplink %0d: count held at the maximum %0d, back to 0 %0d", tile, uplink,
+                           walk_held[tile][uplink], walk_emptied[tile][uplink]));
+          if (walk_hits[tile][uplink][3] < WALK_BOTH_MIN || walk_hits[tile][uplink][1] == 0 ||
+              walk_hits[tile][uplink][2] == 0 || walk_hits[tile][uplink][0] == 0 || walk_merged_both[tile][uplink] == 0)
+            fail($sformatf("tile %0d uplink %0d: credits landed with no spray %0d, lane 0 %0d, lane 1 %0d, both lanes %0d (%0d with both returns)",
+                           tile, uplink, walk_hits[tile][uplink][0], walk_hits[tile][uplink][1], walk_hits[tile][uplink][2],
+                           walk_hits[tile][uplink][3], walk_merged_both[tile][uplink]));
+          if (walk_audits[tile][uplink] != WALK_AUDITS)
+            fail($sformatf("tile %0d uplink %0d: %0d count readings", tile, uplink, walk_audits[tile][uplink]));
+        end
+      $display("count walk: %0d readings on each uplink of each tile, at least %0d credits landing with sprays from both lanes",
+               WALK_AUDITS, fewest);
     endtask
 
     task test_backpressure();
@@ -1681,6 +2021,7 @@ package spray_bench_pkg;
                                 model.credit_uplink(tile), model.credit_bytes(tile), tmd_valid[tile],
                                 tmd_desc[tile]);
         after_model(tile);
+        if (walk_on) walk_track(tile);
       end
       if (cycle >= cycle_limit) begin
         fail($sformatf("watchdog: run still going at cycle %0d", cycle));

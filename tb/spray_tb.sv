@@ -163,7 +163,7 @@ module spray_tb;
 
   // backstop to the cycle limit of the bench
   initial begin
-    #20us;
+    #25us;
     $display("BENCH FAIL: watchdog at %0t", $realtime);
     $finish;
   end
