@@ -1745,6 +1745,17 @@ package spray_bench_pkg;
         wait_cycles(8);
       end
       wait_cycles(8);
+      sweep_change.delete();
+
+      // Each uplink in turn alone at each load below 15, with every other uplink one higher, for
+      // one cycle each. An uplink missing from its load's class, or one counted in a class below
+      // its load, then moves the winner in most dither values.
+      for (int load = 0; load < 15; load++)
+        for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
+          for (int other = 0; other < NUM_UPLINKS; other++) set_uplink_load(other, load + 1);
+          set_uplink_load(uplink, load);
+          wait_cycles(1);
+        end
       streams(0);
       wait_drained(400);
       if (sweep_checked < 500) fail($sformatf("only %0d descriptors checked against the least-loaded uplink", sweep_checked));
