@@ -1371,6 +1371,46 @@ package spray_bench_pkg;
       walk_settle();
     endtask
 
+    // At the hold every spray carries its view past the maximum. A spray from both lanes, from
+    // lane 0 and from lane 1 in turn meets the held count on each uplink, mostly with a small
+    // credit, and three zero-length probes follow it. A credit of 1023 bytes lands with the first
+    // probe, so that the third reads the count at exactly 1023 KiB, where any error below the
+    // maximum makes the uplink eligible.
+    task walk_hold();
+      int order [3] = '{3, 1, 2};
+      lane_model path [2];
+      ingress_desc_t next [2];
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        pipe_lockstep[tile] = 1;
+        for (int slot = 0; slot < WALK_SLOTS; slot++)
+          foreach (order[i]) begin
+            case (order[i])
+              1: push_pair(tile, make_data(tile, 0, slot, random_range(8192, 16383)), make_read(tile, 1, 0));
+              2: push_pair(tile, make_read(tile, 0, 0), make_data(tile, 1, slot, random_range(8192, 16383)));
+              default: push_pair(tile, make_data(tile, 0, slot, random_range(8192, 16383)),
+                                 make_data(tile, 1, slot, random_range(8192, 16383)));
+            endcase
+            push_pair(tile, make_data(tile, 0, slot, 0), make_read(tile, 1, 0));
+            push_pair(tile, make_data(tile, 0, slot, 0), make_data(tile, 1, slot, 0));
+            push_pair(tile, make_data(tile, 0, slot, 0), make_data(tile, 1, slot, 0));
+          end
+      end
+      while (script[0][0].size() > 0) begin
+        for (int tile = 0; tile < NUM_TILES; tile++) begin
+          for (int k = 0; k < 2; k++) begin
+            path[k] = model.tiles[tile].lane[k];
+            next[k] = path[k].fifo.size() > 1 ? path[k].fifo[1].desc : '0;
+          end
+          if (desc_kind(next[0]) == KIND_DATA && desc_length(next[0]) == 0 && desc_kind(next[1]) == KIND_READ)
+            walk_credit(tile, walk_landing(tile, 0), 1023, 1);
+          else if (chance(70) && (desc_length(next[0]) >= 8192 || desc_length(next[1]) >= 8192))
+            walk_credit(tile, walk_landing(tile, desc_length(next[0]) >= 8192 ? 0 : 1), random_range(0, 1000), 1);
+        end
+        @(core_tick);
+      end
+      walk_settle();
+    endtask
+
     task walk_threshold(int kib);
       for (int tile = 0; tile < NUM_TILES; tile++) begin
         pipe_lockstep[tile] = 0;
@@ -1474,6 +1514,7 @@ package spray_bench_pkg;
         walk_audit(704, batch + 1);
         walk_threshold(1023);
         walk_ramp(COUNT_MAX + 65536, 1, 0);
+        walk_hold();
         walk_audit(1023, batch + 2);
         walk_ramp(40000, 0, 0);
         walk_audit(32, batch);
