@@ -45,3 +45,4 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set tap_master TAPCELL_ASAP7_75t_R
 set scan_master SDFHx1_ASAP7_75t_R
+set port_buffer_cell BUFx4f_ASAP7_75t_R

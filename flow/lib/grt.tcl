@@ -23,7 +23,9 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt $clocks
 
 # repair with global-route wires, then legalize the changes
-repair_design
+# Extracted wires load the drivers more than the global-route estimates, so slew is repaired
+# with a margin. Without it the routed tile had 1,875 pins over the limit at sign-off.
+repair_design -slew_margin $route_slew_margin
 if {$route_repair_setup ne "none"} {
   repair_timing -setup -skip_last_gasp {*}$route_repair_setup
 }

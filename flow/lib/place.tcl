@@ -22,6 +22,7 @@ if {$place_timing_driven} {
 dict for {domain chains} $scan_chains {
   stitch_chains $domain $chains
 }
+buffer_enable_port $scan_enable_port
 write_stage 3_1_global_place
 estimate_parasitics -placement
 

@@ -81,6 +81,38 @@ proc clock_source {iterm} {
   error "no clock port reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The buffer that a port's net meets, when that is all it meets, else NULL
+proc port_buffer {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return NULL
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match {BUF*} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return $inst
+}
+
+# A new buffer beside a port's pin, inside the core. Detailed placement legalizes it.
+proc new_port_buffer {bterm} {
+  global port_buffer_cell
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_buffer_cell]
+  set base [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $master scan_port_buffer_$base]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The net that a chain's first flop takes from its scan input. buffer_ports skips inputs
+# that nothing reads, and the chains are stitched after it, so the buffer is made here
+# when the port has none.
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -92,33 +124,97 @@ proc port_net {name} {
     set net [odb::dbNet_create $block ${name}_net]
     $bterm connect $net
   }
-  return $net
+  set buffer [port_buffer $net]
+  if {$buffer ne "NULL"} {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block [$buffer getName]_out]
+      [$buffer findITerm Y] connect $output
+    }
+    return $output
+  }
+  if {[llength [$net getITerms]]} {
+    error "scan input $name already meets logic"
+  }
+  set buffer [new_port_buffer $bterm]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block [$buffer getName]_out]
+  [$buffer findITerm Y] connect $output
+  return $output
 }
 
-# An output port takes the last flop's output on a net of its own, and whatever drove
-# the port before (the RTL's constant) is left to be removed if nothing else reads it.
+# An output port takes the last flop's output through a buffer beside its pin. The port's
+# own buffer is kept where buffer_ports made one, and whatever drove it before (the RTL's
+# constant) is removed if nothing else reads it.
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
-  set old [$bterm getNet]
-  if {$old ne "NULL"} {
-    $bterm disconnect
-    if {![llength [$old getBTerms]]} {
-      set readers 0
-      foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr readers
-        }
-      }
-      if {!$readers} {
-        foreach iterm [$old getITerms] {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-        odb::dbNet_destroy $old
-      }
+  if {$bterm eq "NULL"} {
+    error "scan port $name not found"
+  }
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $bterm connect $port_net
+  }
+  set buffer NULL
+  set old NULL
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+      set old [[$buffer findITerm A] getNet]
+    } else {
+      set old $port_net
     }
   }
-  $bterm connect $net
+  if {$buffer eq "NULL"} {
+    if {$old ne "NULL"} {
+      $bterm disconnect
+      set port_net [odb::dbNet_create $block ${name}_port]
+      $bterm connect $port_net
+    }
+    set buffer [new_port_buffer $bterm]
+    [$buffer findITerm Y] connect $port_net
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+
+  # the constant that drove the port before
+  if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+    set readers 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr readers
+      }
+    }
+    if {!$readers} {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
+# buffer_ports skips the scan enable, which the func constraints hold constant, so it gets
+# its buffer beside its pin here.
+proc buffer_enable_port {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [port_buffer $net] ne "NULL"} {
+    return
+  }
+  set loads [$net getITerms]
+  set buffer [new_port_buffer $bterm]
+  set output [odb::dbNet_create $block [$buffer getName]_out]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  puts "scan enable $name: buffer for [llength $loads] loads"
 }
 
 # Chains of one clock domain, cut into stripes from west to east. Each chain runs from

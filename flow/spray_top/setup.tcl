@@ -57,6 +57,7 @@ set cts_repair_hold {-max_buffer_percent 60}
 # routing
 set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_repair_setup {-repair_tns 0 -max_passes 20}
+set route_slew_margin 20
 # Hold is repaired at the clock tree only. With global-route wires the repair routes again
 # after every buffer, and on the top it had not finished its first pass after 30 minutes.
 set route_repair_hold none
