@@ -235,8 +235,39 @@ proc stitch_chains {domain chains} {
   if {$count < [llength $chains]} {
     error "$count flops on $domain for [llength $chains] chains"
   }
+
+  # Each chain ends at the free flop of its domain nearest its scan output, so that the path
+  # to the pin is short. The top's own registers lie mostly in the north band, and a stripe
+  # that ended there drove its output pin across the die.
+  set ends [dict create]
+  foreach chain $chains {
+    set scan_out [lindex $chain 1]
+    set bterm [$block findBTerm $scan_out]
+    if {$bterm eq "NULL"} {
+      error "scan port $scan_out not found"
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best -1
+    set index 0
+    foreach flop $flops {
+      lassign $flop inst x y
+      if {![string match {*reset_sync*stage1*} [$inst getName]]} {
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    dict set ends $scan_out [lindex $flops $best 0]
+    set flops [lreplace $flops $best $best]
+  }
+
   set flops [lsort -integer -index 1 $flops]
-  set per_chain [expr {int(ceil($count / double([llength $chains])))}]
+  set per_chain [expr {int(ceil([llength $flops] / double([llength $chains])))}]
   set row_pitch [expr {10 * [$block getDbUnitsPerMicron]}]
   set north [[$block getDieArea] yMax]
 
@@ -253,9 +284,7 @@ proc stitch_chains {domain chains} {
     }
     set ordered [lsort -integer -index 2 [lsort -integer -index 1 $ordered]]
     set insts [lmap flop $ordered {lindex $flop 0}]
-    if {[string match {*reset_sync*stage1*} [[lindex $insts end] getName]]} {
-      set insts [concat [lrange $insts 0 end-2] [lindex $insts end] [lindex $insts end-1]]
-    }
+    lappend insts [dict get $ends $scan_out]
 
     set previous [port_net $scan_in]
     foreach inst $insts {
