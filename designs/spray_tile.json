@@ -10,6 +10,9 @@
     "rtl/tile_lookup.sv",
     "rtl/tile_search.sv",
     "rtl/tile_candidates.sv",
+    "rtl/tile_update.sv",
+    "rtl/tile_sum.sv",
+    "rtl/tile_increments.sv",
     "rtl/tile_select.sv",
     "rtl/tile_inflight.sv",
     "rtl/tile_stamp.sv",

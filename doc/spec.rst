@@ -69,6 +69,7 @@ Module               Function
 ``tile_search``      least-class search with the dithered tie-break, one-hot winner
 ``tile_inflight``    64 in-flight byte counts, credit merge, eligibility registers, update
 ``tile_candidates``  per uplink: candidate counts and next-eligibility compares
+``tile_update``      per uplink: next count and eligibility, chosen by the winners
 ``tile_stamp``       64 PSNs and restart bits, stamping
 ``tile_egress``      output registers, TM credit counters, issue control, TM link state
 ``tile_lfsr``        dither source, seeded from ``quadrant_id`` and ``tile_id``
@@ -98,7 +99,8 @@ be pipelined. The loop is kept free of compares and adders by registering eligib
    least-loaded eligible uplinks, or among the mask's uplinks when none is eligible, as a
    one-hot winner. The two lowest levels compare the loads of each pair directly, and the
    upper levels compare thermometer codes of the loads present in each half. The winner is
-   registered one-hot for P, which reads the sequence numbers with it,
+   registered one-hot for P, which reads the sequence numbers with it. Each uplink's sequence
+   number advances from its own value by one for each lane that sprays to it,
 #. update: the two winner bits of each uplink select one of four prepared values for its count
    and for each lane's next eligibility.
 
@@ -109,9 +111,12 @@ eligibility, so a credit reaches the eligibility one cycle after it reaches the 
 merged credits are registered for each uplink a cycle ahead, as 0 on an uplink with none, and
 each candidate count is the count plus its spray amount less that credit, held at 0 and at
 2\ :sup:`20` - 1. The three terms are reduced to two before the carry chain, so the loop holds
-one carry chain and no read of another uplink's count. The spray amounts and the credit pin
-registers are held once for every eight uplinks, and each eligibility register four times, one
-copy for each third of the load classes and one for the pair compares.
+one carry chain and no read of another uplink's count. The spray amounts, the credit pin
+registers and the L thresholds are held once for every eight uplinks, and each eligibility
+register four times, one copy for each third of the load classes and one for the pair compares.
+Each threshold copy holds lane 1's bypass flag and lane 0's threshold field beside it and
+resolves the bypass locally. The candidates, the search and the update select are each mapped
+as a block of their own in synthesis.
 
 The loop budget at SS is derived as follows. Of the 840 ps period, 25 ps is uncertainty, and the
 scan flop's clock-to-output (about 90 ps) and setup (about 40 ps) take 130 ps. With 5% late

@@ -29,6 +29,7 @@ module spray_tile
 );
 
   localparam int RESET_COPIES = 9;
+  localparam int UPLINK_COPIES = 8;
 
   logic [RESET_COPIES-1:0]                   reset_copy_n;
   logic [1:0]                                quadrant_strap;
@@ -50,7 +51,7 @@ module spray_tile
   logic [1:0]                                lookup_unroutable;
   logic [2*LENGTH_WIDTH-1:0]                 lookup_length;
   logic [2*NUM_UPLINKS-1:0]                  lookup_mask;
-  logic [2*THRESHOLD_WIDTH-1:0]              lookup_threshold;
+  logic [UPLINK_COPIES*2*THRESHOLD_WIDTH-1:0] lookup_threshold;
   logic [2*IN_WIDTH-1:0]                     lookup_payload;
   logic [2*3*NUM_UPLINKS-1:0]                eligible;
   logic [2*NUM_UPLINKS-1:0]                  eligible_replica;
@@ -105,7 +106,9 @@ module spray_tile
     .fifo_head     (fifo_head)
   );
 
-  tile_lookup u_lookup (
+  tile_lookup #(
+    .COPIES (UPLINK_COPIES)
+  ) u_lookup (
     .clk_core          (clk_core),
     .reset_n           (reset_copy_n[2]),
     .scan_en           (scan_en),
@@ -167,7 +170,9 @@ module spray_tile
     );
   end
 
-  tile_inflight u_inflight (
+  tile_inflight #(
+    .COPIES (UPLINK_COPIES)
+  ) u_inflight (
     .clk_core         (clk_core),
     .reset_n          (reset_copy_n[6]),
     .tm_link_up       (tm_link_up),

@@ -4,7 +4,7 @@ module tile_candidates
   import spray_pkg::*;
 (
   input  logic [COUNT_WIDTH-1:0]         count,
-  input  logic [3*(LENGTH_WIDTH+1)-1:0]  spray_length,
+  input  logic [3*LENGTH_WIDTH:0]        spray_length,
   input  logic [LENGTH_WIDTH:0]          credit,
   input  logic [2*THRESHOLD_WIDTH-1:0]   threshold,
   output logic [4*COUNT_WIDTH-1:0]       candidates,
@@ -28,9 +28,11 @@ module tile_candidates
 
   assign amount[0] = '0;
 
-  for (genvar take = 1; take < 4; take++) begin : amounts
-    assign amount[take] = spray_length[(take-1)*SUM_WIDTH +: SUM_WIDTH];
-  end
+  // The lanes' lengths are widened here, because a constant bit at the port of this block
+  // would reach its gates through a tie cell instead of being folded into them.
+  assign amount[1] = SUM_WIDTH'(spray_length[LENGTH_WIDTH-1:0]);
+  assign amount[2] = SUM_WIDTH'(spray_length[2*LENGTH_WIDTH-1:LENGTH_WIDTH]);
+  assign amount[3] = spray_length[2*LENGTH_WIDTH +: SUM_WIDTH];
 
   assign view[0] = count;
 

@@ -1,5 +1,8 @@
 module tile_inflight
   import spray_pkg::*;
+#(
+  parameter int COPIES = 8
+)
 (
   input  logic                                clk_core,
   input  logic                                reset_n,
@@ -11,18 +14,16 @@ module tile_inflight
   input  logic [NUM_UPLINKS-1:0]              winner0,
   input  logic [NUM_UPLINKS-1:0]              winner1,
   input  logic [2*LENGTH_WIDTH-1:0]           lookup_length,
-  input  logic [2*THRESHOLD_WIDTH-1:0]        lookup_threshold,
+  input  logic [COPIES*2*THRESHOLD_WIDTH-1:0] lookup_threshold,
   output logic [2*3*NUM_UPLINKS-1:0]          eligible,
   output logic [2*NUM_UPLINKS-1:0]            eligible_replica,
   output logic [NUM_UPLINKS*LOAD_WIDTH-1:0]   loads
 );
 
   localparam int SUM_WIDTH = LENGTH_WIDTH + 1;
-  localparam int COPIES = 8;
   localparam int UPLINKS_PER_COPY = NUM_UPLINKS / COPIES;
 
-  logic [SUM_WIDTH-1:0]        length_sum;
-  logic [3*SUM_WIDTH-1:0]      spray_length [COPIES];
+  logic [3*LENGTH_WIDTH:0]     spray_length [COPIES];
   logic                        enable;
   logic [COUNT_WIDTH-1:0]      count [NUM_UPLINKS];
 
@@ -38,6 +39,7 @@ module tile_inflight
     (* keep *) logic [2*UPLINK_WIDTH-1:0] uplink_pin;
     (* keep *) logic [2*LENGTH_WIDTH-1:0] bytes_pin;
     logic                                 same_uplink;
+    logic [SUM_WIDTH-1:0]                 both_bytes;
     logic [SUM_WIDTH-1:0]                 merged_bytes;
     logic [SUM_WIDTH-1:0]                 credit [UPLINKS_PER_COPY];
 
@@ -57,9 +59,15 @@ module tile_inflight
     // credit merge: two returns to one uplink become one
     assign same_uplink = valid_pin[0] && valid_pin[1]
                          && uplink_pin[UPLINK_WIDTH-1:0] == uplink_pin[2*UPLINK_WIDTH-1:UPLINK_WIDTH];
-    assign merged_bytes = same_uplink ? SUM_WIDTH'(bytes_pin[LENGTH_WIDTH-1:0])
-                                        + SUM_WIDTH'(bytes_pin[2*LENGTH_WIDTH-1:LENGTH_WIDTH])
-                                      : SUM_WIDTH'(bytes_pin[LENGTH_WIDTH-1:0]);
+    tile_sum #(
+      .WIDTH (LENGTH_WIDTH)
+    ) u_merge (
+      .first  (bytes_pin[LENGTH_WIDTH-1:0]),
+      .second (bytes_pin[2*LENGTH_WIDTH-1:LENGTH_WIDTH]),
+      .sum    (both_bytes)
+    );
+
+    assign merged_bytes = same_uplink ? both_bytes : SUM_WIDTH'(bytes_pin[LENGTH_WIDTH-1:0]);
 
     // Each uplink holds its own credit for the next cycle, 0 when it has none, so that the
     // loop reads no other uplink's count.
@@ -80,23 +88,29 @@ module tile_inflight
     end
   end
 
-  // spray amounts for lane 0, lane 1 and both lanes, registered from the lengths in L
-  assign length_sum = SUM_WIDTH'(lookup_length[LENGTH_WIDTH-1:0])
-                      + SUM_WIDTH'(lookup_length[2*LENGTH_WIDTH-1:LENGTH_WIDTH]);
-
-  // one copy for each eighth of the uplinks; keep holds them apart in synthesis
+  // Spray amounts for lane 0, lane 1 and both lanes, registered from the lengths in L, one
+  // copy for each eighth of the uplinks. Each copy sums the lengths beside itself, so that no
+  // sum drives all the copies. Keep holds them apart in synthesis.
   for (genvar copy = 0; copy < COPIES; copy++) begin : amounts
-    (* keep *) logic [3*SUM_WIDTH-1:0] amount;
+    (* keep *) logic [3*LENGTH_WIDTH:0] amount;
+    logic [SUM_WIDTH-1:0]               length_sum;
+
+    tile_sum #(
+      .WIDTH (LENGTH_WIDTH)
+    ) u_sum (
+      .first  (lookup_length[LENGTH_WIDTH-1:0]),
+      .second (lookup_length[2*LENGTH_WIDTH-1:LENGTH_WIDTH]),
+      .sum    (length_sum)
+    );
 
     always_ff @(posedge clk_core) begin
-      amount <= {length_sum, SUM_WIDTH'(lookup_length[2*LENGTH_WIDTH-1:LENGTH_WIDTH]),
-                 SUM_WIDTH'(lookup_length[LENGTH_WIDTH-1:0])};
+      amount <= {length_sum, lookup_length};
     end
 
     assign spray_length[copy] = amount;
   end
 
-  // while the link is down or in reset no candidate is taken, so the count goes to 0
+  // candidates are taken only while the link is up and out of reset
   assign enable = tm_link_up && reset_n;
 
   // candidates and view compares of each uplink, formed beside the search and chosen by the
@@ -104,7 +118,6 @@ module tile_inflight
   for (genvar uplink = 0; uplink < NUM_UPLINKS; uplink++) begin : uplinks
     logic [4*COUNT_WIDTH-1:0] candidates;
     logic [7:0]               below;
-    logic [3:0]               take;
     logic [COUNT_WIDTH-1:0]   next_count;
     logic [1:0]               eligible_next;
     (* keep *) logic [1:0]    replica;
@@ -113,24 +126,20 @@ module tile_inflight
       .count        (count[uplink]),
       .spray_length (spray_length[uplink / UPLINKS_PER_COPY]),
       .credit       (credits[uplink / UPLINKS_PER_COPY].credit[uplink % UPLINKS_PER_COPY]),
-      .threshold    (lookup_threshold),
+      .threshold    (lookup_threshold[(uplink / UPLINKS_PER_COPY)*2*THRESHOLD_WIDTH +: 2*THRESHOLD_WIDTH]),
       .candidates   (candidates),
       .below        (below)
     );
 
-    assign take[0] = enable && !winner0[uplink] && !winner1[uplink];
-    assign take[1] = enable && winner0[uplink] && !winner1[uplink];
-    assign take[2] = enable && !winner0[uplink] && winner1[uplink];
-    assign take[3] = enable && winner0[uplink] && winner1[uplink];
-
-    always_comb begin
-      next_count = '0;
-      eligible_next = '0;
-      for (int index = 0; index < 4; index++) begin
-        next_count = next_count | ({COUNT_WIDTH{take[index]}} & candidates[index*COUNT_WIDTH +: COUNT_WIDTH]);
-        eligible_next = eligible_next | ({2{take[index]}} & {below[4 + index], below[index]});
-      end
-    end
+    tile_update u_update (
+      .enable        (enable),
+      .winner0       (winner0[uplink]),
+      .winner1       (winner1[uplink]),
+      .candidates    (candidates),
+      .below         (below),
+      .next_count    (next_count),
+      .eligible_next (eligible_next)
+    );
 
     always_ff @(posedge clk_core) begin
       count[uplink] <= next_count;

@@ -1,5 +1,8 @@
 module tile_lookup
   import spray_pkg::*;
+#(
+  parameter int COPIES = 8
+)
 (
   input  logic                                   clk_core,
   input  logic                                   reset_n,
@@ -21,7 +24,7 @@ module tile_lookup
   output logic [1:0]                             lookup_unroutable,
   output logic [2*LENGTH_WIDTH-1:0]              lookup_length,
   output logic [2*NUM_UPLINKS-1:0]               lookup_mask,
-  output logic [2*THRESHOLD_WIDTH-1:0]           lookup_threshold,
+  output logic [COPIES*2*THRESHOLD_WIDTH-1:0]    lookup_threshold,
   output logic [2*IN_WIDTH-1:0]                  lookup_payload
 );
 
@@ -47,6 +50,9 @@ module tile_lookup
   logic [NUM_UPLINKS-1:0]           read_mask [2];
   logic [THRESHOLD_WIDTH-1:0]       read_threshold [2];
   logic [1:0]                       empty_mask;
+  logic [1:0]                       lane_clk;
+  logic [THRESHOLD_WIDTH-1:0]       next_threshold [2];
+  logic                             next_bypass;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -130,6 +136,7 @@ module tile_lookup
       assign head_bypass = 1'b0;
     end else begin : second
       assign head_bypass = pop[0] && head_write[0] && head_group[0] == head_group[1];
+      assign next_bypass = head_bypass;
     end
 
     // L registers
@@ -154,6 +161,8 @@ module tile_lookup
       bypass_data <= head_bypass;
     end
 
+    assign lane_clk[lane] = gated_clk;
+    assign next_threshold[lane] = head_threshold;
     assign desc[lane] = data;
     assign group[lane] = data[GROUP_LSB +: GROUP_WIDTH];
     assign write_in_range[lane] = write_flag;
@@ -184,6 +193,26 @@ module tile_lookup
   assign read_threshold[1] = bypass[1] ? desc[0][THRESHOLD_LSB +: THRESHOLD_WIDTH] : stored_threshold[1];
   assign empty_mask[1] = bypass[1] ? field_empty[0] : stored_empty[1];
 
+  // Threshold copies for the eligibility compares, one for each eighth of the uplinks, with
+  // lane 1's bypass resolved beside each copy to keep the flag's fanout off the compares.
+  // Keep holds the copies apart.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : thresholds
+    (* keep *) logic [2*THRESHOLD_WIDTH-1:0] first;
+    (* keep *) logic [THRESHOLD_WIDTH:0]     second;
+
+    always_ff @(posedge lane_clk[0]) begin
+      first <= {head[0][THRESHOLD_LSB +: THRESHOLD_WIDTH], next_threshold[0]};
+    end
+
+    always_ff @(posedge lane_clk[1]) begin
+      second <= {next_bypass, next_threshold[1]};
+    end
+
+    assign lookup_threshold[copy*2*THRESHOLD_WIDTH +: THRESHOLD_WIDTH] = first[THRESHOLD_WIDTH-1:0];
+    assign lookup_threshold[(copy*2 + 1)*THRESHOLD_WIDTH +: THRESHOLD_WIDTH] =
+      second[THRESHOLD_WIDTH] ? first[THRESHOLD_WIDTH +: THRESHOLD_WIDTH] : second[THRESHOLD_WIDTH-1:0];
+  end
+
   for (genvar lane = 0; lane < 2; lane++) begin : outputs
     assign lookup_valid[lane] = valid[lane];
     assign lookup_config[lane] = config_flag[lane];
@@ -191,7 +220,6 @@ module tile_lookup
     assign lookup_spray[lane] = data_in_range[lane] && !empty_mask[lane];
     assign lookup_length[lane*LENGTH_WIDTH +: LENGTH_WIDTH] = desc[lane][LENGTH_LSB +: LENGTH_WIDTH];
     assign lookup_mask[lane*NUM_UPLINKS +: NUM_UPLINKS] = read_mask[lane];
-    assign lookup_threshold[lane*THRESHOLD_WIDTH +: THRESHOLD_WIDTH] = read_threshold[lane];
 
     // a configuration read returns the group in bits 94:21, zero when out of range
     assign lookup_payload[lane*IN_WIDTH +: IN_WIDTH] =

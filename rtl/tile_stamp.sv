@@ -18,7 +18,11 @@ module tile_stamp
   output logic [2*OUT_WIDTH-1:0]    stamp_desc
 );
 
+  localparam int COPIES = 8;
+  localparam int UPLINKS_PER_COPY = NUM_UPLINKS / COPIES;
+
   logic [1:0]              spray;
+  logic [1:0]              near_spray [COPIES];
   logic [1:0]              config_flag;
   logic [1:0]              unroutable_flag;
   logic [1:0]              fallback_flag;
@@ -26,12 +30,12 @@ module tile_stamp
   logic [UPLINK_WIDTH-1:0] uplink [2];
   logic [IN_WIDTH-1:0]     payload [2];
   logic [PSN_WIDTH-1:0]    psn [NUM_UPLINKS];
+  logic [PSN_WIDTH-1:0]    psn_next [NUM_UPLINKS];
+  logic [PSN_WIDTH-1:0]    psn_skip [NUM_UPLINKS];
   logic [NUM_UPLINKS-1:0]  restart;
-  logic                    same_uplink;
+  logic [NUM_UPLINKS-1:0]  shared;
   logic [PSN_WIDTH-1:0]    read_psn [2];
   logic [1:0]              read_restart;
-  logic [PSN_WIDTH-1:0]    lane_psn [2];
-  logic [1:0]              lane_restart;
 
   // P registers
   always_ff @(posedge clk_core) begin
@@ -42,6 +46,22 @@ module tile_stamp
       stamp_valid <= select_valid & {2{tm_link_up}};
       spray <= select_spray & {2{tm_link_up}};
     end
+  end
+
+  // The spray flags again for each eighth of the uplinks, so that no flag drives all the
+  // sequence number updates. Keep holds the copies apart.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : sprays
+    (* keep *) logic [1:0] flags;
+
+    always_ff @(posedge clk_core) begin
+      if (!reset_n) begin
+        flags <= '0;
+      end else begin
+        flags <= select_spray & {2{tm_link_up}};
+      end
+    end
+
+    assign near_spray[copy] = flags;
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : registers
@@ -74,8 +94,22 @@ module tile_stamp
     assign payload[lane] = payload_data;
   end
 
+  // next numbers, and the uplinks that both lanes spray to
+  for (genvar target = 0; target < NUM_UPLINKS; target++) begin : increments
+    tile_increments u_increments (
+      .psn      (psn[target]),
+      .plus_one (psn_next[target]),
+      .plus_two (psn_skip[target])
+    );
+
+    assign shared[target] = &near_spray[target / UPLINKS_PER_COPY]
+                            && winner[0][target] && winner[1][target];
+  end
+
   // The winners are registered one-hot, so that S ends on the search and P reads the
-  // sequence numbers without a decoder. A lane without a spray has no winner.
+  // sequence numbers without a decoder. A lane without a spray has no winner. Lane 1 follows
+  // lane 0 on a shared uplink by reading that uplink's next number, so no adder follows the
+  // read.
   for (genvar lane = 0; lane < 2; lane++) begin : reads
     always_comb begin
       uplink[lane] = '0;
@@ -83,37 +117,31 @@ module tile_stamp
       read_restart[lane] = 1'b0;
       for (int target = 0; target < NUM_UPLINKS; target++) begin
         uplink[lane] = uplink[lane] | (winner[lane][target] ? UPLINK_WIDTH'(target) : '0);
-        read_psn[lane] = read_psn[lane] | (winner[lane][target] ? psn[target] : '0);
-        read_restart[lane] = read_restart[lane] || (winner[lane][target] && restart[target]);
+        if (lane == 1 && shared[target]) begin
+          read_psn[lane] = read_psn[lane] | (winner[lane][target] ? psn_next[target] : '0);
+        end else begin
+          read_psn[lane] = read_psn[lane] | (winner[lane][target] ? psn[target] : '0);
+          read_restart[lane] = read_restart[lane] || (winner[lane][target] && restart[target]);
+        end
       end
     end
   end
 
-  // sequence number read; lane 1 follows lane 0 on a shared uplink
-  assign same_uplink = spray[0] && spray[1] && |(winner[0] & winner[1]);
-
-  assign lane_psn[0] = read_psn[0];
-  assign lane_restart[0] = read_restart[0];
-  assign lane_psn[1] = same_uplink ? read_psn[0] + 1'b1 : read_psn[1];
-  assign lane_restart[1] = same_uplink ? 1'b0 : read_restart[1];
-
-  // sequence number update
+  // Sequence number update. Each uplink advances from its own number by one for every lane
+  // that sprays to it, which is the number read, because a winner is at most one-hot.
   for (genvar target = 0; target < NUM_UPLINKS; target++) begin : sequence_numbers
     logic hit0;
     logic hit1;
 
-    assign hit0 = spray[0] && winner[0][target];
-    assign hit1 = spray[1] && winner[1][target];
+    assign hit0 = near_spray[target / UPLINKS_PER_COPY][0] && winner[0][target];
+    assign hit1 = near_spray[target / UPLINKS_PER_COPY][1] && winner[1][target];
 
     always_ff @(posedge clk_core) begin
       if (!reset_n || !tm_link_up) begin
         psn[target] <= '0;
         restart[target] <= 1'b1;
-      end else if (hit1) begin
-        psn[target] <= lane_psn[1] + 1'b1;
-        restart[target] <= 1'b0;
-      end else if (hit0) begin
-        psn[target] <= lane_psn[0] + 1'b1;
+      end else if (hit0 || hit1) begin
+        psn[target] <= hit0 && hit1 ? psn_skip[target] : psn_next[target];
         restart[target] <= 1'b0;
       end
     end
@@ -125,10 +153,10 @@ module tile_stamp
 
     assign stamp_desc[BASE +: IN_WIDTH] = payload[lane];
     assign stamp_desc[BASE + UPLINK_LSB +: UPLINK_WIDTH] = spray[lane] ? uplink[lane] : '0;
-    assign stamp_desc[BASE + PSN_LSB +: PSN_WIDTH] = spray[lane] ? lane_psn[lane] : '0;
+    assign stamp_desc[BASE + PSN_LSB +: PSN_WIDTH] = spray[lane] ? read_psn[lane] : '0;
     assign stamp_desc[BASE + TILE_ID_LSB +: 3] = tile_strap;
     assign stamp_desc[BASE + QUADRANT_ID_LSB +: 2] = quadrant_strap;
-    assign stamp_desc[BASE + FLAG_RESTART] = spray[lane] && lane_restart[lane];
+    assign stamp_desc[BASE + FLAG_RESTART] = spray[lane] && read_restart[lane];
     assign stamp_desc[BASE + FLAG_FALLBACK] = spray[lane] && fallback_flag[lane];
     assign stamp_desc[BASE + FLAG_UNROUTABLE] = unroutable_flag[lane];
     assign stamp_desc[BASE + FLAG_CONFIG] = config_flag[lane];

@@ -23,6 +23,9 @@ foreach pattern $dont_use_patterns {
 
 # elaboration
 set slang_args [list -D SYNTHESIS --ignore-assertions --top $top_module --blackboxed-module clock_gate]
+if {[info exists synth_keep_hierarchy] && $synth_keep_hierarchy} {
+  lappend slang_args --best-effort-hierarchy
+}
 foreach module $black_boxes {
   lappend slang_args --blackboxed-module $module
 }
@@ -60,19 +63,31 @@ opt
 
 setundef -zero
 
-# logic mapping for the clock period
+# logic mapping for the clock period, or for the least depth without a target
 # ABC's stock script buffers and sizes against a guessed load. Placement repairs with
 # real wires, so the script here stops after mapping, which saves some 9,000 buffers.
+set delay_args {}
+if {$abc_delay_target ne ""} {
+  set delay_args [list -D $abc_delay_target]
+}
 set abc_script $build_dir/abc.script
 set channel [open $abc_script w]
-puts $channel "strash; &get -n; &fraig -x; &put; scorr; dc2; dretime; strash; &get -n; &dch -f; &nf -D $abc_delay_target; &put"
+puts $channel "strash; &get -n; &fraig -x; &put; scorr; dc2; dretime; strash; &get -n; &dch -f; &nf $delay_args; &put"
 close $channel
 set constraint_file $build_dir/abc.constr
 set channel [open $constraint_file w]
 puts $channel "set_driving_cell $abc_driver"
 puts $channel "set_load $abc_load"
 close $channel
-abc -script $abc_script -D $abc_delay_target {*}$liberty_args {*}$dont_use_args -constr $constraint_file
+abc -script $abc_script {*}$delay_args {*}$liberty_args {*}$dont_use_args -constr $constraint_file
+
+# The blocks mapped on their own are flattened again, because placement repair found no
+# buffering for nets inside a kept module.
+if {[info exists synth_keep_hierarchy] && $synth_keep_hierarchy} {
+  setattr -mod -unset keep_hierarchy
+  flatten
+  hierarchy -top $top_module
+}
 
 splitnets
 opt_clean -purge

@@ -7,9 +7,16 @@ set macro_liberty {}
 
 # synthesis
 set synth_vts {RVT LVT}
-set abc_delay_target 840
 set abc_driver BUFx4_ASAP7_75t_R
 set abc_load 4
+# Slang flattens the design unless told otherwise, and then the modules that carry
+# keep_hierarchy (the search, the candidates, the update and the sums) are mapped with the rest
+# of the tile, whose longest path lets area recovery deepen the loop.
+set synth_keep_hierarchy 1
+# No delay target, so that each kept block is mapped for its least depth. The mapper sees no
+# wires, and a target of one period let it relax every block to ripple carries and x1 chains.
+# The rest of the tile is deeper than the period in the mapper's model and maps the same.
+set abc_delay_target {}
 
 # constraints
 set func_sdc constraints/spray_tile.func.sdc
