@@ -19,7 +19,6 @@ module tile_candidates
   logic [HIGH_WIDTH:0]   high_up;
   logic [HIGH_WIDTH:0]   high_down;
   logic [SUM_WIDTH-1:0]  amount [4];
-  logic [COUNT_WIDTH-1:0] view [4];
 
   // the high bits are shared by every sum and only take its carry or borrow
   assign high = count[COUNT_WIDTH-1:SUM_WIDTH];
@@ -33,8 +32,6 @@ module tile_candidates
   assign amount[1] = SUM_WIDTH'(spray_length[LENGTH_WIDTH-1:0]);
   assign amount[2] = SUM_WIDTH'(spray_length[2*LENGTH_WIDTH-1:LENGTH_WIDTH]);
   assign amount[3] = spray_length[2*LENGTH_WIDTH +: SUM_WIDTH];
-
-  assign view[0] = count;
 
   for (genvar take = 0; take < 4; take++) begin : sums
     logic [SUM_WIDTH-1:0] credit_term;
@@ -65,20 +62,41 @@ module tile_candidates
     end
   end
 
-  // the next descriptors judge eligibility on the count before this cycle's credit
-  for (genvar take = 1; take < 4; take++) begin : views
-    logic [SUM_WIDTH:0] low;
-
-    assign low = {1'b0, count[SUM_WIDTH-1:0]} + {1'b0, amount[take]};
-    assign view[take] = !low[SUM_WIDTH] ? {high, low[SUM_WIDTH-1:0]}
-                        : high_up[HIGH_WIDTH] ? COUNT_MAX
-                        : {high_up[HIGH_WIDTH-1:0], low[SUM_WIDTH-1:0]};
-  end
+  // The next descriptors judge eligibility on the count before this cycle's credit, by the
+  // bits of the count plus spray above the low ten against the threshold. For each spray the
+  // high bits are compared in carry-save form once for each carry out of the low bits, and
+  // that carry selects, so no carry chain waits on another. A sum past the maximum is not
+  // below any threshold, as the held count would not be.
+  localparam int LOW_WIDTH = COUNT_WIDTH - THRESHOLD_WIDTH;
+  localparam int WIDE = THRESHOLD_WIDTH + 2;
 
   for (genvar lane = 0; lane < 2; lane++) begin : lanes
-    for (genvar take = 0; take < 4; take++) begin : compares
-      assign below[4*lane + take] = view[take][COUNT_WIDTH-1 -: THRESHOLD_WIDTH]
-                                    < threshold[lane*THRESHOLD_WIDTH +: THRESHOLD_WIDTH];
+    logic [WIDE-1:0] limit;
+
+    // the threshold's complement, so that a carry out of the sum means at or above it
+    assign limit = ~WIDE'(threshold[lane*THRESHOLD_WIDTH +: THRESHOLD_WIDTH]);
+
+    assign below[4*lane] = count[COUNT_WIDTH-1 -: THRESHOLD_WIDTH]
+                           < threshold[lane*THRESHOLD_WIDTH +: THRESHOLD_WIDTH];
+
+    for (genvar take = 1; take < 4; take++) begin : compares
+      logic [LOW_WIDTH:0] low;
+      logic [WIDE-1:0]    high_count;
+      logic [WIDE-1:0]    high_amount;
+      logic [WIDE-1:0]    partial_sum;
+      logic [WIDE:0]      partial_carry;
+      logic [WIDE:0]      without_carry;
+      logic [WIDE:0]      with_carry;
+
+      assign low = {1'b0, count[LOW_WIDTH-1:0]} + {1'b0, amount[take][LOW_WIDTH-1:0]};
+      assign high_count = WIDE'(count[COUNT_WIDTH-1:LOW_WIDTH]);
+      assign high_amount = WIDE'(amount[take][SUM_WIDTH-1:LOW_WIDTH]);
+      assign partial_sum = high_count ^ high_amount ^ limit;
+      assign partial_carry = {(high_count & high_amount) | (high_count & limit) | (high_amount & limit),
+                              1'b1};
+      assign without_carry = {1'b0, partial_sum} + partial_carry;
+      assign with_carry = {1'b0, partial_sum} + partial_carry + 1'b1;
+      assign below[4*lane + take] = low[LOW_WIDTH] ? !with_carry[WIDE] : !without_carry[WIDE];
     end
   end
 

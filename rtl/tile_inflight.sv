@@ -118,6 +118,7 @@ module tile_inflight
   for (genvar uplink = 0; uplink < NUM_UPLINKS; uplink++) begin : uplinks
     logic [4*COUNT_WIDTH-1:0] candidates;
     logic [7:0]               below;
+    logic [3:0]               take;
     logic [COUNT_WIDTH-1:0]   next_count;
     logic [1:0]               eligible_next;
     (* keep *) logic [1:0]    replica;
@@ -131,10 +132,16 @@ module tile_inflight
       .below        (below)
     );
 
+    assign take[0] = enable && !winner0[uplink] && !winner1[uplink];
+    assign take[1] = enable && winner0[uplink] && !winner1[uplink];
+    assign take[2] = enable && !winner0[uplink] && winner1[uplink];
+    assign take[3] = enable && winner0[uplink] && winner1[uplink];
+
     tile_update u_update (
       .enable        (enable),
       .winner0       (winner0[uplink]),
       .winner1       (winner1[uplink]),
+      .take          (take),
       .candidates    (candidates),
       .below         (below),
       .next_count    (next_count),

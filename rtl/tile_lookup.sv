@@ -80,9 +80,9 @@ module tile_lookup
     logic                       head_empty;
     logic                       head_bypass;
     logic                       gated_clk;
-    logic [IN_WIDTH-1:0]        data;
+    (* keep *) logic [IN_WIDTH-1:0]        data;
     logic [NUM_UPLINKS-1:0]     mask;
-    logic [THRESHOLD_WIDTH-1:0] threshold;
+    (* keep *) logic [THRESHOLD_WIDTH-1:0] threshold;
     logic                       empty;
     logic                       empty_field;
     logic                       data_flag;
@@ -90,7 +90,7 @@ module tile_lookup
     logic                       read_data;
     logic                       config_data;
     logic                       blocked_data;
-    logic                       bypass_data;
+    (* keep *) logic            bypass_data;
 
     // Q decode
     assign head[lane] = fifo_head[lane*IN_WIDTH +: IN_WIDTH];
@@ -195,7 +195,8 @@ module tile_lookup
 
   // Threshold copies for the eligibility compares, one for each eighth of the uplinks, with
   // lane 1's bypass resolved beside each copy to keep the flag's fanout off the compares.
-  // Keep holds the copies apart.
+  // Keep holds the copies apart, and holds the L registers apart from them too, because the
+  // copies are placed beside the compares and far from the mask select and the payload.
   for (genvar copy = 0; copy < COPIES; copy++) begin : thresholds
     (* keep *) logic [2*THRESHOLD_WIDTH-1:0] first;
     (* keep *) logic [THRESHOLD_WIDTH:0]     second;
