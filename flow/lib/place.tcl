@@ -18,6 +18,12 @@ if {$place_timing_driven} {
   global_placement -density $place_density
 }
 
+# a tie cell beside each load
+# Synthesis makes one tie cell for each constant, and at the top its net reached the tile_id
+# pins of every tile (1.06 ns of slew at sign-off, R18).
+repair_tie_fanout -separation 1 [join $tie_high /]
+repair_tie_fanout -separation 1 [join $tie_low /]
+
 # scan chains by location
 dict for {domain chains} $scan_chains {
   stitch_chains $domain $chains
