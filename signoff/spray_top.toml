@@ -40,6 +40,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched by location after placement, so the RTL ties their outputs low"
 
+# The func constraints cut the tile chains' scan inputs for setup, which makes them
+# asynchronous here. scan_en is 0 in func, so no tile flop takes its scan input.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan inputs of the tile chains, read only while shifting; in func scan_en is 0, so no scan flop takes them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "tm_rst_n"]
