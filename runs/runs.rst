@@ -50,6 +50,14 @@ R16  spray_tile  d54088c      routed, repair    -838      -1,566    -29   -     
 R17  spray_top   13a2d2c      detailed place    0         0         -     485,816   -    4,394       26,212
 R17  spray_top   1bc4976      detailed place    -114      -0.1      -     0         -    4,406       26,223
 R17  spray_top   8b1ade9      clock tree        -159      -2.3      -2    -         -    5,781       43,301
+R18  spray_top   f8d9afd      routed, sign-off  -154      -34.8     -46   0         34   5,790       43,371
+R19  spray_tile  e7c3ad3      detailed place,   -245      -293      -     -         -    -           118,135
+                              setup repair
+R19  spray_tile  58fcb83      detailed place,   -155      -222      -     -         -    15,528      118,724
+                              setup repair
+R20  spray_tile  fe50f5c      detailed place,   -237      -386      -     -         -    -           104,340
+                              setup repair
+R20  spray_top   3d5973a      detailed place    -85       -2.4      -     -         -    -           28,852
 ===  ==========  ===========  ================  ========  ========  ====  ========  ===  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -105,3 +113,10 @@ buffers and cell bus (record "The top's pins, port buffers and cell bus"). Its o
 of a first global route of the placed database without rip-up passes at 13a2d2c, and after 30
 rip-up passes at 1bc4976; its timing rows are ``clk_core``'s, with ``tm_clk`` at -27.8 ps
 (13a2d2c), +171.9 ps (1bc4976) and +101.8 ps (clock tree).
+
+R18 is the top's detailed route and sign-off (record "The top's detailed route and first
+sign-off"): its figures are sign-off's at SS in func, setup over both clocks and hold at SS, with
+the router's 34 markers as its DRC count, since the sign-off deck did not finish. R19 is the
+loop's tail at placement and R20 the integration with eight scan chains (record "The loop's tail
+at placement, and eight scan chains"); the R20 top row is placed against views from the R20
+tile's placement, with ``tm_clk`` meeting.
