@@ -95,8 +95,12 @@ floorplan check passed.
 Not checked
 -----------
 
-Run E's RTL was not placed with the eight chains and the flow's changes together; the CI run on
-the merged commit places it. Sign-off's bench, coverage and mutants passed at both levels on the
+The CI run on a clean clone of the merged commit (6b415ca: run E's RTL, eight chains and the
+flow's changes) placed the tile at -193.1 ps, TNS -278 ns, 118,761 cells, SLVT 2.0%, 38 ps worse
+than run E. Its worst path starts at a threshold copy, an SDFHx1 that drives 22 loads with 296 ps
+of slew, into uplink 32's eligibility compares; in run E that group read -100.7 ps. The cause of
+the difference (the chains, the scan-port buffers, the tie cells or the placer's start) was not
+separated. Sign-off's bench, coverage and mutants passed at both levels on the
 merged RTL at 39f64c9: lines and branches 99.3% and 99.1% (tile), 99.4% and 99.1% (top);
 mutants 96.7% with 100% of control (tile, survivor ``reset_copy_n[5]``) and 96.7% with 90% of
 control (top). The top's draw leaves one datapath survivor in run E's new compare, bit 1 of

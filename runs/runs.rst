@@ -58,6 +58,8 @@ R19  spray_tile  58fcb83      detailed place,   -155      -222      -     -     
 R20  spray_tile  fe50f5c      detailed place,   -237      -386      -     -         -    -           104,340
                               setup repair
 R20  spray_top   3d5973a      detailed place    -85       -2.4      -     -         -    -           28,852
+R20  spray_tile  6b415ca      detailed place,   -193      -278      -     -         -    15,623      118,761
+                              setup repair
 ===  ==========  ===========  ================  ========  ========  ====  ========  ===  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -119,4 +121,5 @@ sign-off"): its figures are sign-off's at SS in func, setup over both clocks and
 the router's 34 markers as its DRC count, since the sign-off deck did not finish. R19 is the
 loop's tail at placement and R20 the integration with eight scan chains (record "The loop's tail
 at placement, and eight scan chains"); the R20 top row is placed against views from the R20
-tile's placement, with ``tm_clk`` meeting.
+tile's placement, with ``tm_clk`` meeting. The 6b415ca row is the CI run on a clean clone of the
+merged commit; its area counts taps.

@@ -14,39 +14,41 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 *`spray_tile` routed (run R12): RVT cells in blue (the flops along the descriptor edge, west),
 LVT in green, SLVT in red. The top's placement (R17) is in `runs/spray_top_place.png`.*
 
-**The design is not signed off.** The tile is routed with no detailed-routing violation and
-misses the 840 ps clock by 838 ps at sign-off's slow corner (R12), in its in-flight loop. A
-rework of the loop on branch loop2 (R15) misses by 234 ps at placement; it was merged and taken
-out again (5391e8c, reverted), because its 10,326 flops need seven scan chains of at most 1,500
-and the tile has six. The top has new
-pins, port buffers and a cell bus down the spine (R17): after its clock tree `clk_core` misses
-by 159 ps on one scan output and by 30 ps on the load broadcast, `tm_clk` passes, and its global
-route has no overflow. Its detailed route reached 875 violations after two passes and was then
-stopped by the out-of-memory killer, so the top has no GDS and no sign-off run yet. The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** Both levels have GDS. The tile is routed with no
+detailed-routing violation and misses the 840 ps clock by 838 ps at sign-off's slow corner
+(R12), in its in-flight loop; that tile has the RTL from before the loop's rework. The reworked
+loop, now on main with eight scan chains a tile, places at -193 ps (R20; -155 ps in R19) and has
+not been routed.
+The top is routed against R12's tile (R18): sign-off reads setup -153.5 ps and hold -46.4 ps at
+SS, both from a clock balance that the clock stage set against a slow estimate of the trunk,
+92 pins over the slew limit from one shared tie net, and 34 router spacing markers; its DRC deck
+did not finish. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup at SS, tile, at placement | WNS -42 ps or better | -998 ps, TNS -1,498 ns (no setup repair); on branch loop2, not merged, -234 ps, TNS -413 ns with setup repair of the worst endpoint (-604 ps without) | R12, c097f67; R15, 6e7655c |
+| `clk_core` setup at SS, tile, at placement | WNS -42 ps or better | -193.1 ps, TNS -278 ns on main with setup repair of the worst endpoint; -155.1 ps, TNS -222 ns for the same RTL with six chains and the flow before its scan and tie-cell changes; -998 ps before the loop's rework | R20, CI run on 6b415ca; R19, 58fcb83; R12, c097f67 |
 | `clk_core` setup and hold at SS, tile, after global-route repair | - | -783 ps, TNS -1,489 ns, 2,354 endpoints; hold -30.6 ps (scan inputs) | R12, c097f67 |
 | `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | setup -838 ps (SS), -397 ps (TT), -168 ps (FF), TNS -1,566 ns at SS; hold -47 ps (scan inputs to their first flops) | R12 sign-off, ebe895a |
 | detailed-routing violations, tile | 0 | 0 after five passes | R12, 29c46f9 |
-| `clk_core` and `tm_clk` setup at SS, top, at placement | -42 and -45 ps or better | -113.8 ps, TNS -0.1 ns (`clk_core`, one endpoint: the top's scan chain 49 to `scan_out[49]`, which func bounds too), +171.9 ps (`tm_clk`), against the routed tile's views; 26,223 cells, SLVT 0.0% | R17, 1bc4976 |
+| `clk_core` and `tm_clk` setup at SS, top, at placement | -42 and -45 ps or better | -84.9 ps, TNS -2.4 ns (`clk_core`, north-band credit registers to tile 7), `tm_clk` meets, against views of the placed reworked tile; 28,852 cells, SLVT 2.6%. Against R12's routed tile: -113.8 ps on one endpoint (`scan_out[49]`, since bounded at 200 ps), `tm_clk` +171.9 ps | R20, 3d5973a; R17, 1bc4976 |
 | `clk_core` and `tm_clk` setup at SS, top, after the clock tree | - | -159.4 ps, TNS -2.3 ns (`clk_core`: `scan_out[49]`, then -30 ps from the load broadcast to the south row's tiles), +101.8 ps (`tm_clk`); hold -1.6 ps after 16,011 hold buffers; 43,301 cells, SLVT 1.0% | R17, 8b1ade9 |
 | global-route overflow, top | 0 | 0; after the stage's repair `clk_core` -157.8 ps, TNS -2.5 ns, `tm_clk` -1.8 ps, with global-route wires; 43,371 cells, SLVT 2.0% | R17, 0b89fa5 |
+| setup and hold, top, routed, sign-off | not negative at SS, TT and FF | setup -153.5 ps at SS, TNS -34.8 ns over 951 endpoints (credit and load registers to the south row, cell-bus stage 1 to stage 2); hold -46.4 ps (SS), -11.2 ps (TT), -19.4 ps (FF) | R18 sign-off, f8d9afd |
+| detailed-routing violations, top | 0 | 34 M2 spacing markers at the spine edge of tiles 4 and 5, after 16 passes | R18, f487f9a |
 | descriptors per cycle, lowest tile, virus | 2.0 | 2.000 | bench `test=virus`, e189e4c |
 | egress state to tile load registers | at most 6 cycles | 4 cycles | bench `test=load_latency`, e189e4c |
 | own sprays to in-flight counts | 1 cycle | 1 cycle (model comparison) | every bench run, e189e4c |
-| tile cells (planned) | about 26,000 | 76,596 after synthesis at 8 groups, 90,621 after global-route repair; 97,307 after synthesis and 103,973 at placement on branch loop2 | R12, c097f67; R15, 6e7655c |
+| tile cells (planned) | about 26,000 | 114,853 after synthesis at 8 groups and 118,724 at placement (the reworked loop); 76,596 after synthesis before the rework | R19, 58fcb83; R12, c097f67 |
 | top cells of its own (planned) | about 14,000 | 8,396 after synthesis | R02, 9fd057c |
 | `NUM_GROUPS` | 8 to 24, nearest 26,000 cells | 8 | R01 |
 | tile utilization | 56% after routing | 53.9% at placement, 56.8% after global-route repair | R12, c097f67 |
-| SLVT share | at most 32% of cells | 0.7% at placement, 8.2% after global-route repair (tile); 2.4% at placement on branch loop2; 1.0% after the clock tree and 2.0% after global routing (top) | R12, c097f67; R15, 6e7655c; R17, 8b1ade9 and 0b89fa5 |
-| RTL line and branch coverage | 90% | 99.3% lines, 99.0% branches (tile); 99.4% and 99.0% (top); the same on branch loop2 (99.3%, 99.0%; 99.4%, 99.1%) | sign-off coverage, c097f67 and 372bacf; loop2 at 207adbd |
-| mutants caught | 85% and 70% (control) | 96.7% and 95% (tile), 96.7% and 90% (top); 90% and 95% on branch loop2 (tile) | sign-off mutants, c097f67 and 372bacf; loop2 at ff1f872 |
-| `clk_core` skew, flat | at most 100 ps | not yet run flat; the tile's registers lie within 55 ps at SS after its tree, and the top's taps within 40 ps of the tiles' view latency | R12, c097f67; R11, 6dd0553 |
-| IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; the top is not routed (its detailed route stopped at 875 violations after two passes, R17) | R12 sign-off, ebe895a |
+| SLVT share | at most 32% of cells | 8.24% over the routed block, eight R12 tiles and the R18 top (own check); 1.8% at placement with the reworked loop | own check on the R18 and R12 databases, f8d9afd; R19, 58fcb83 |
+| RTL line and branch coverage | 90% | 99.3% lines, 99.1% branches (tile); 99.4% and 99.1% (top) | sign-off coverage on the merged RTL, 39f64c9 |
+| mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 96.7% and 90% (top); one datapath survivor in the loop's new compare needs a better test | sign-off mutants on the merged RTL, 39f64c9 |
+| `clk_core` skew, flat | at most 100 ps | not measured: the own check's first session on R18 read 5,207 unannotated drivers, which fails it, and was then stopped by the out-of-memory killer; at sign-off the north band's registers are clocked 312 ps after tile 7's clock pin, against the tile's 188 ps insertion | R18, own check at a1c77e0; R18 sign-off |
+| IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; top: DRC not finished (stopped by the out-of-memory killer at 40 of 504 windows), IR and LVS not reached in the full run | R12 sign-off, ebe895a; R18 sign-off, f8d9afd |
 | sign-off verdict, tile | SIGNOFF PASS | SIGNOFF FAIL only on the record's stale pending row, since removed; slack and electrical open, 25 checks passed; `runs/signoff.csv` written | R12 database, sign-off with `--record` at 640acaa |
 
 ## Use
