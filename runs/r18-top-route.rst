@@ -47,7 +47,13 @@ stopped by the out-of-memory killer in ``drc`` after 70 minutes, when its Python
 classes (V5.M6.AUX.2 12,590, V4.M5.AUX.2 6,354, V6.M7.AUX.2 3,996); whether these classes lie
 beyond a stock block's was not judged, since the check did not finish. At 8 jobs the whole deck
 would take about two hours. routing, ir, lvs, clocks, sdc, constrained, exceptions, levels,
-goals and faults were not reached in that run, and ran again with ``--only`` (below).
+goals and faults were not reached in that run.
+
+A run of the remaining checks with ``--only`` passed crossings (4 of 4, with the static entry
+below) and was stopped by the out-of-memory killer in routing (23.6 GB) when a CI run started
+beside it. A second one, without routing, was stopped in ir, when its process held 41.4 GB,
+beside a flat timing session of about 12 GB. The machine has 47 GB, so the top's IR needs the
+machine to itself, if it fits at all.
 
 ==========================  ===============================================================
 Check                       Result
@@ -87,7 +93,7 @@ Fixes since
 -----------
 
 * A static crossing entry for the tile chains' scan inputs, in func only.
-* In the flow (not yet run on the top): scan ports keep or get a buffer beside their pin when the
+* In the flow (placed at R20, not yet routed): scan ports keep or get a buffer beside their pin when the
   chains are stitched, each chain ends at its domain's flop nearest its scan output, and a tie
   cell is placed beside each load.
 * Not yet done: the taps' balance. The trunk's delay must be estimated as sign-off extracts it,
@@ -96,5 +102,9 @@ Fixes since
 Not run
 -------
 
-The DRC deck did not finish, so the top has no DRC figure. The flow's own checks that read
-sign-off's outputs ran on this run's folders, as listed in the run table.
+The top has no DRC, IR or LVS figure, and no figure from sign-off's routing, clocks, sdc,
+constrained, exceptions, levels, goals or faults checks. Of the project's own checks, SLVT share
+(8.24% over the block), channels (10.12 um) and load latency (4 cycles) passed on this run, and
+the scan shift simulation passed on all 52 chains of the routed top with R12's tile. The flat
+skew check's first session read 5,207 unannotated drivers, which fails the check, before the
+out-of-memory killer stopped it; flat timing and IR at clock cells were not run.

@@ -12,17 +12,17 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 <img src="runs/spray_tile_route.png" width="240" alt="spray_tile after routing">
 
 *`spray_tile` routed (run R12): RVT cells in blue (the flops along the descriptor edge, west),
-LVT in green, SLVT in red. The top's placement (R17) is in `runs/spray_top_place.png`.*
+LVT in green, SLVT in red. The routed top (R18), with the tiles in grey, is in
+`runs/spray_top_route.png`, and its placement (R17) in `runs/spray_top_place.png`.*
 
 **The design is not signed off.** Both levels have GDS. The tile is routed with no
 detailed-routing violation and misses the 840 ps clock by 838 ps at sign-off's slow corner
 (R12), in its in-flight loop; that tile has the RTL from before the loop's rework. The reworked
 loop, now on main with eight scan chains a tile, places at -193 ps (R20; -155 ps in R19) and has
-not been routed.
-The top is routed against R12's tile (R18): sign-off reads setup -153.5 ps and hold -46.4 ps at
+not been routed. The top is routed against R12's tile (R18): sign-off reads setup -153.5 ps and hold -46.4 ps at
 SS, both from a clock balance that the clock stage set against a slow estimate of the trunk,
-92 pins over the slew limit from one shared tie net, and 34 router spacing markers; its DRC deck
-did not finish. The open items are listed in `signoff/pending` and below.
+92 pins over the slew limit from one shared tie net, and 34 router spacing markers; its DRC and
+IR runs were stopped by the out-of-memory killer, and LVS was not reached. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ did not finish. The open items are listed in `signoff/pending` and below.
 | RTL line and branch coverage | 90% | 99.3% lines, 99.1% branches (tile); 99.4% and 99.1% (top) | sign-off coverage on the merged RTL, 39f64c9 |
 | mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 96.7% and 90% (top); one datapath survivor in the loop's new compare needs a better test | sign-off mutants on the merged RTL, 39f64c9 |
 | `clk_core` skew, flat | at most 100 ps | not measured: the own check's first session on R18 read 5,207 unannotated drivers, which fails it, and was then stopped by the out-of-memory killer; at sign-off the north band's registers are clocked 312 ps after tile 7's clock pin, against the tile's 188 ps insertion | R18, own check at a1c77e0; R18 sign-off |
-| IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; top: DRC not finished (stopped by the out-of-memory killer at 40 of 504 windows), IR and LVS not reached in the full run | R12 sign-off, ebe895a; R18 sign-off, f8d9afd |
+| IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; top: not measured, DRC stopped by the out-of-memory killer at 40 of 504 windows, IR stopped by it at 41.4 GB in a run of the remaining checks, LVS not reached | R12 sign-off, ebe895a; R18 sign-off, f8d9afd |
 | sign-off verdict, tile | SIGNOFF PASS | SIGNOFF FAIL only on the record's stale pending row, since removed; slack and electrical open, 25 checks passed; `runs/signoff.csv` written | R12 database, sign-off with `--record` at 640acaa |
 
 ## Use
