@@ -87,11 +87,31 @@ set sta_gated_clock_checks_enabled 1
 # set_load, so the parasitics are read once more.
 read_parasitics
 
-set annotation [sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "unparsed annotation report: $annotation"
+# Drivers with no load are left out. The clock trees' dummy loads (clkload*) drive no net,
+# so no SPEF has a wire for them, and they time nothing.
+set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} \
+      $annotation -> listed unannotated_pins partial partial_pins]} {
+  error "unparsed annotation report: [string range $annotation 0 400]"
 }
+set unannotated 0
+set unloaded 0
+foreach name $unannotated_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr unloaded
+  } else {
+    incr unannotated
+  }
+}
+if {[llength $unannotated_pins] != $listed} {
+  error "annotation report lists [llength $unannotated_pins] of $listed unannotated drivers"
+}
+puts "unannotated drivers without a load, left out: $unloaded"
 puts "RESULT annotation $mode $corner $unannotated $partial"
 
 set unclocked 0

@@ -146,7 +146,7 @@ def tile_spef(clock_capacitance):
     return SPEF_HEAD.format(design="spray_tile", divider="/") + "\n".join(spef_net(*net) for net in nets)
 
 
-def top_spef():
+def top_spef(left_out=()):
     nets = [
         ("clk_core", ("clk_core", "I"), [("clkbuf_top:A", "I")], 0.4),
         ("clk_top", ("clkbuf_top:Y", "O"), [("src_reg:CLK", "I"), ("u_tile0:clk_core", "I"),
@@ -163,6 +163,7 @@ def top_spef():
         ("cb_n", ("cb_reg:QN", "O"), [("cb_inv:A", "I")], 0.3),
         ("cb_out", ("cb_inv:Y", "O"), [("cb_out", "O")], 0.3),
     ]
+    nets = [net for net in nets if net[0] not in left_out]
     return SPEF_HEAD.format(design="spray_top", divider="|") + "\n".join(spef_net(*net) for net in nets)
 
 
@@ -199,6 +200,14 @@ def main():
         for corner in ("SS", "FF"):
             write(folder / "spray_tile" / "parasitics" / f"{corner}.spef", tile_spef(clock_capacitance))
             write(folder / "spray_top" / "parasitics" / f"{corner}.spef", top_spef())
+    # the unannotated top's parasitics leave out the net between the two tiles, whose
+    # drivers are then partly annotated
+    folder = root / "flat" / "unannotated"
+    write(folder / "spray_tile" / "layout" / "final.v", TILE)
+    write(folder / "spray_top" / "layout" / "final.v", TOP)
+    for corner in ("SS", "FF"):
+        write(folder / "spray_tile" / "parasitics" / f"{corner}.spef", tile_spef(1.0))
+        write(folder / "spray_top" / "parasitics" / f"{corner}.spef", top_spef(left_out=("chain[1]",)))
     write(root / "flat" / "func.sdc", SDC.format(period=840))
     write(root / "flat" / "shift.sdc", SDC.format(period=10000))
 
