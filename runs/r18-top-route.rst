@@ -107,4 +107,6 @@ constrained, exceptions, levels, goals or faults checks. Of the project's own ch
 (8.24% over the block), channels (10.12 um) and load latency (4 cycles) passed on this run, and
 the scan shift simulation passed on all 52 chains of the routed top with R12's tile. The flat
 skew check's first session read 5,207 unannotated drivers, which fails the check, before the
-out-of-memory killer stopped it; flat timing and IR at clock cells were not run.
+out-of-memory killer stopped it. They are the clock trees' dummy loads (``clkload*``, 616 in
+each tile and 279 in the top), whose outputs drive no net, so the check now leaves out drivers
+with no load (6d32cde). Flat timing and IR at clock cells were not run.
