@@ -109,4 +109,7 @@ the scan shift simulation passed on all 52 chains of the routed top with R12's t
 skew check's first session read 5,207 unannotated drivers, which fails the check, before the
 out-of-memory killer stopped it. They are the clock trees' dummy loads (``clkload*``, 616 in
 each tile and 279 in the top), whose outputs drive no net, so the check now leaves out drivers
-with no load (6d32cde). Flat timing and IR at clock cells were not run.
+with no load (6d32cde). With that change the check read, at SS in func only, 216.5 ps of
+``clk_core`` skew over 57,732 registers, from the row register ``row_quadrant_q[5]`` (earliest)
+to a register of tile 4 (latest), against 100 ps. Flat timing, the skew at FF and IR at clock
+cells were not run.
