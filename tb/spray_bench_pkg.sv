@@ -20,6 +20,8 @@ package spray_bench_pkg;
   localparam int WALK_AUDITS = 5;
   localparam int WALK_BOTH_MIN = 8;
   localparam int WALK_RAMP_LIMIT = 4000;
+  localparam int EDGE_THRESHOLD = 6;
+  localparam int EDGE_CASES = 3;
 
   localparam int CELLS_IDLE = 0;
   localparam int CELLS_TOGGLE = 1;
@@ -224,6 +226,10 @@ package spray_bench_pkg;
     int walk_hits [NUM_TILES][NUM_UPLINKS][4];
     int walk_merged_both [NUM_TILES][NUM_UPLINKS];
     int walk_audits [NUM_TILES][NUM_UPLINKS];
+
+    // threshold edges: readings of the view compare that follows a spray
+    bit edge_on = 0;
+    int edge_readings [NUM_TILES][4];
 
     // descriptors
     function ingress_desc_t make_data(int tile, int lane, int group, int length);
@@ -1079,7 +1085,7 @@ package spray_bench_pkg;
       int floor_uplink;
       int saturate_group;
       int floor_group;
-      cycle_limit = 24000;
+      cycle_limit = 28000;
       start_up();
       saturate_group = NUM_GROUPS - 2;
       floor_group = NUM_GROUPS - 1;
@@ -1197,6 +1203,7 @@ package spray_bench_pkg;
 
       wait_returns(200);
       count_walk();
+      threshold_edges();
     endtask
 
     // count walk
@@ -1545,6 +1552,101 @@ package spray_bench_pkg;
         end
       $display("count walk: %0d readings on each uplink of each tile, at least %0d credits landing with sprays from both lanes",
                WALK_AUDITS, fewest);
+    endtask
+
+    // A zero-length pair of one group in L, behind a spray of that group in S, reads the
+    // eligibility that the spray's own compare formed (take 1, 2 or 3 by the lanes that sprayed).
+    function void edge_note(int tile);
+      slot_t ahead [2];
+      slot_t behind [2];
+      int group;
+      int take;
+      for (int k = 0; k < 2; k++) begin
+        ahead[k] = model.tiles[tile].lane[k].stage_l;
+        behind[k] = model.tiles[tile].lane[k].stage_s;
+        if (!ahead[k].valid || desc_kind(ahead[k].desc) != KIND_DATA || desc_length(ahead[k].desc) != 0) return;
+      end
+      group = desc_group(ahead[0].desc);
+      if (desc_group(ahead[1].desc) != group || group >= NUM_GROUPS) return;
+      take = 0;
+      for (int k = 0; k < 2; k++)
+        if (behind[k].valid && desc_kind(behind[k].desc) == KIND_DATA && desc_group(behind[k].desc) == group &&
+            desc_length(behind[k].desc) > 0) take += 1 << k;
+      edge_readings[tile][take]++;
+    endfunction
+
+    // Each group holds one walked uplink at load 1 and its neighbour (uplink XOR 1) at load 2
+    // with a count of 0, at a threshold of 6 KiB. A count is set, a spray from lane 0, lane 1 or
+    // both lanes lands on it, and a zero-length pair reads the group in the next cycle, which
+    // chooses the walked uplink only if the sum is still below the threshold. The cases put the
+    // sum at 6 KiB with bit 1 set in both the count's and the spray's KiB, with and without a
+    // carry from the low bits, and at one byte below 6 KiB with bit 1 clear in both.
+    task threshold_edges();
+      int counts [EDGE_CASES] = '{3072, 3584, 5119};
+      int amounts [EDGE_CASES] = '{3072, 2560, 1024};
+      int uplink;
+      int amount;
+      int expected;
+
+      for (int tile = 0; tile < NUM_TILES; tile++)
+        for (int take = 0; take < 4; take++) edge_readings[tile][take] = 0;
+      // stays set, for the reason given in the count walk
+      edge_on = 1;
+      for (int batch = 0; batch < NUM_UPLINKS / WALK_SLOTS; batch++) begin
+        for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+          walk_uplink[slot] = WALK_SLOTS * slot + batch;
+          set_uplink_load(walk_uplink[slot], 1);
+          set_uplink_load(walk_uplink[slot] ^ 1, 2);
+        end
+        for (int tile = 0; tile < NUM_TILES; tile++) begin
+          pipe_lockstep[tile] = 0;
+          for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+            uplink = walk_uplink[slot];
+            script[tile][slot % 2].push_back(make_write(tile, slot % 2, slot, (64'(1) << uplink) | (64'(1) << (uplink ^ 1)),
+                                                        10'(EDGE_THRESHOLD)));
+          end
+        end
+        walk_settle();
+
+        for (int index = 0; index < EDGE_CASES; index++) begin
+          amount = amounts[index];
+          for (int take = 1; take < 4; take++) begin
+            for (int tile = 0; tile < NUM_TILES; tile++) begin
+              pipe_lockstep[tile] = 1;
+              for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+                if (take == 2) push_pair(tile, make_read(tile, 0, slot), make_data(tile, 1, slot, counts[index]));
+                else push_pair(tile, make_data(tile, 0, slot, counts[index]), make_read(tile, 1, slot));
+                case (take)
+                  1: push_pair(tile, make_data(tile, 0, slot, amount), make_read(tile, 1, slot));
+                  2: push_pair(tile, make_read(tile, 0, slot), make_data(tile, 1, slot, amount));
+                  default: push_pair(tile, make_data(tile, 0, slot, amount / 2), make_data(tile, 1, slot, amount - amount / 2));
+                endcase
+                push_pair(tile, make_data(tile, 0, slot, 0), make_data(tile, 1, slot, 0));
+              end
+            end
+            walk_settle();
+
+            for (int tile = 0; tile < NUM_TILES; tile++)
+              for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+                uplink = walk_uplink[slot];
+                if (model.tiles[tile].count[uplink] != counts[index] + amount ||
+                    model.tiles[tile].count[uplink ^ 1] != 0)
+                  fail($sformatf("setup: tile %0d uplink %0d count %0d, its neighbour %0d, after the edge reading",
+                                 tile, uplink, model.tiles[tile].count[uplink], model.tiles[tile].count[uplink ^ 1]));
+                push_return(tile, uplink, counts[index] + amount);
+              end
+            walk_settle();
+          end
+        end
+      end
+
+      expected = NUM_UPLINKS * EDGE_CASES;
+      for (int tile = 0; tile < NUM_TILES; tile++)
+        for (int take = 1; take < 4; take++)
+          if (edge_readings[tile][take] != expected)
+            fail($sformatf("setup: tile %0d read %0d threshold edges behind take %0d, expected %0d", tile,
+                           edge_readings[tile][take], take, expected));
+      $display("threshold edges: %0d readings behind each take in each tile", expected);
     endtask
 
     task test_backpressure();
@@ -2074,6 +2176,7 @@ package spray_bench_pkg;
                                 tmd_desc[tile]);
         after_model(tile);
         if (walk_on) walk_track(tile);
+        if (edge_on) edge_note(tile);
       end
       if (cycle >= cycle_limit) begin
         fail($sformatf("watchdog: run still going at cycle %0d", cycle));
