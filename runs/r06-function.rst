@@ -161,7 +161,10 @@ control, e3edc11           20 of 20            18 of 20
 The tile's run at e3edc11 replaced four more mutants that its proofs showed equivalent. At the top,
 Yosys had not finished the proofs after 15 minutes, so no survivor was tried. The bench at e3edc11
 passes at both levels, with 21.6 s (``spray_top``) and 23.2 s (``spray_tile``) of simulation over
-the twelve runs, against 20.9 s for ``spray_top`` at 7d0d407.
+the twelve runs, against 20.9 s for ``spray_top`` at 7d0d407. Coverage of ``spray_top`` at
+e3edc11 passes with 99.4% of lines (345 of 347) and 99.1% of branches (115 of 116), and what it
+leaves is the LFSR's exit from the zero state, which no input reaches. The tile's coverage was not
+run at e3edc11.
 
 Survivors in reset and link control
 -----------------------------------
