@@ -40,6 +40,10 @@ set fast_corner FF
 # DFFHQx4 has no scan twin, so flops map to DFFHQNx1 and are swapped to SDFHx1
 # scan flops and clock gates enter only by the scan swap and the clock_gate map
 set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# After the scan swap, the resizer may size a scan flop up to SDFHx2-x4, which have the same
+# pins as SDFHx1, so that a register with many loads gets a stronger output. Synthesis keeps
+# to the list above.
+set physical_dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}

@@ -67,8 +67,8 @@ proc read_libraries_corners {corners} {
 }
 
 proc apply_dont_use {} {
-  global dont_use_patterns
-  foreach pattern $dont_use_patterns {
+  global physical_dont_use_patterns
+  foreach pattern $physical_dont_use_patterns {
     set_dont_use [get_lib_cells -quiet */$pattern]
   }
 }
