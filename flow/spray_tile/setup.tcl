@@ -55,7 +55,9 @@ set view_source 6_final
 # Clock nets route from M4 up, above the pin-access layers.
 set clock_layers M4-M6
 set hold_margin 5
-set cts_repair_setup {-repair_tns 0 -max_passes 20}
+# Setup repair after the tree ran 35 minutes on the worst endpoint alone with both corners
+# loaded, without a result, so the tile repairs setup at placement and global route only.
+set cts_repair_setup none
 set cts_repair_hold {-max_buffer_percent 20}
 
 # routing
