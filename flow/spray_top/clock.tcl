@@ -1,7 +1,9 @@
 # clock trees of clk_core and tm_clk
-# The platform's clock wire estimate is for the thin layers, and the trunks and trees are
-# routed on M5.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated at 20.3 ohm and 0.090 fF a micron, as the extracted trunk of the
+# routed top read (R18). With M5's estimate (19.3 ohm, 0.172 fF) the taps were balanced against
+# trunk delays up to 90 ps longer than extracted, and the north registers of both clocks were
+# clocked late by that much.
+set_wire_rc -clock -resistance 0.0203 -capacitance 0.090
 
 set clock_block [ord::get_db_block]
 set clock_dbu [$clock_block getDbUnitsPerMicron]

@@ -49,6 +49,23 @@ foreach inst [get_cells -filter "ref_name == spray_tile" *] {
 }
 check_macros 8
 
+# A strip of 1.08 um beside each tile's spine edge is kept free of cells. The router left
+# M2 spacing markers against tiles 4 and 5 there, on wires to cells that abutted the tiles (R18).
+set keepout 1.08
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set low [expr {[$box xMin] - round($keepout * $dbu)}]
+    set high [$box xMin]
+  } else {
+    set low [$box xMax]
+    set high [expr {[$box xMax] + round($keepout * $dbu)}]
+  }
+  odb::dbBlockage_create [ord::get_db_block] $low [$box yMin] $high [$box yMax]
+}
+
 # descriptor pins beside their tiles
 foreach index {0 1 2 3 4 5 6 7} {
   set y [lindex $tile_rows [expr {$index % 4}]]
@@ -168,8 +185,49 @@ set credit_registers [pin_flops {
   {^cr_bytes\[(\d+)\]\$} ucr_bytes\[%d\]
 } 336]
 place_flop_rows $stage1 [lrange $rows end-20 end-3]
-place_flop_rows $credit_registers [lrange $rows end-29 end-22]
 place_flop_rows $stage2 [lrange $rows 3 20]
+
+# credit registers
+# The first row's tiles take their credit registers from the north band. The others' stand in
+# the spine beside their own column, halfway between the north edge and the tile's credit pins,
+# because from the north band the lanes to the south row needed more than a cycle (R20 at
+# placement, R18 at sign-off).
+proc credit_tile {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {pattern width} {{^cr_valid\[(\d+)\]} 2 {^cr_uplink\[(\d+)\]} 12 {^cr_bytes\[(\d+)\]} 28} {
+    if {[regexp $pattern $name -> bit]} {
+      return [expr {$bit / $width}]
+    }
+  }
+  error "no tile for credit register $name"
+}
+
+proc rows_near {rows y count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set distances [lmap row $rows {list $row [expr {abs([lindex [$row getOrigin] 1] / double($dbu) - $y)}]}]
+  return [lmap pair [lrange [lsort -real -index 1 $distances] 0 [expr {$count - 1}]] {lindex $pair 0}]
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set north_credits {}
+set tile_credits [lrepeat 8 {}]
+foreach flop $credit_registers {
+  set tile [credit_tile [lindex $flop 0]]
+  if {$tile % 4 == 0} {
+    lappend north_credits $flop
+  } else {
+    lset tile_credits $tile [concat [lindex $tile_credits $tile] [list $flop]]
+  }
+}
+place_flop_rows $north_credits [lrange $rows end-29 end-22]
+foreach tile {1 2 3 5 6 7} {
+  set pin [[[ord::get_db_block] findInst u_tile$tile] findITerm {cr_bytes[0]}]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set y [expr {($die_height + $pin_y / double($dbu)) / 2}]
+  set x [expr {$tile < 4 ? $spine_low + 2.0 : $spine_high - 26.0}]
+  set flops [lmap flop [lindex $tile_credits $tile] {list [lindex $flop 0] [expr {round($x * $dbu)}]}]
+  place_flop_rows $flops [rows_near $rows $y 3]
+}
 
 # cell-bus clock gates
 # Each segment's gate stands in the row between its flops and the next band, at the middle
