@@ -62,5 +62,7 @@ set cts_repair_hold {-max_buffer_percent 20}
 
 # routing
 set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15}
-set route_repair_setup {-repair_tns 0 -max_passes 20}
+# As after the tree, setup repair of the worst endpoint alone at global route costs more time
+# than it gains (R12: 45 ps), so it is left to the repair at placement.
+set route_repair_setup none
 set route_slew_margin 20
