@@ -60,6 +60,9 @@ R20  spray_tile  fe50f5c      detailed place,   -237      -386      -     -     
 R20  spray_top   3d5973a      detailed place    -85       -2.4      -     -         -    -           28,852
 R20  spray_tile  6b415ca      detailed place,   -193      -278      -     -         -    15,623      118,761
                               setup repair
+R21  spray_tile  a5ad1aa      detailed place,   -181      -250      -     -         -    -           118,074
+                              setup repair
+R22  spray_top   a51de8c      detailed place    -2.2      -0.003    -     -         -    4,830       27,971
 ===  ==========  ===========  ================  ========  ========  ====  ========  ===  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -123,3 +126,15 @@ loop's tail at placement and R20 the integration with eight scan chains (record 
 at placement, and eight scan chains"); the R20 top row is placed against views from the R20
 tile's placement, with ``tm_clk`` meeting. The 6b415ca row is the CI run on a clean clone of the
 merged commit; its area counts taps.
+
+R21 is main's tile placed with scan flops free to size up to SDFHx2 to SDFHx4 after the scan
+swap (a5ad1aa, on its own branch), from the same synthesis and floorplan as a run of main at
+7d0d407, which placed at -193.1 ps as CI had. The worst path moved from a threshold copy with 22
+loads into the eligibility compares to the search's winner into ``u_inflight.count``, -180.6 ps.
+A second variant, setup repair over the worst 20% of endpoints for up to 300 passes, was stopped
+after 25 minutes in repair without a result. R21's clock stage was stopped twice: its setup
+repair of the worst endpoint ran 35 minutes without a result, and without it the hold repair
+(2,947 endpoints, -46.5 ps, TNS -20.1 ns, against 1,302 endpoints in R12) was still running after
+90 minutes. R22 is the top placed with its credit registers moved (record "The top's credit
+registers and clock estimate"), against R20's views of the placed tile.
+
