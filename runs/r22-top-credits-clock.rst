@@ -3,8 +3,9 @@ The top's credit registers and clock estimate
 
 R22 is the top placed again (``make top-place``, SS, ideal clocks) with its credit registers
 moved and its clock stage's wire estimate calibrated, at a51de8c. The tile views are those of
-R20, written from the placed reworked tile, so the placement figures compare with R20's top row
-directly.
+R20, written from the placed tile of fe50f5c (204.9 by 141.8 um), so the placement figures
+compare with R20's top row directly. Main's tile has since grown to 217.2 by 149.0 um, which
+makes the top 525.1 by 656.4 um.
 
 Causes
 ------
