@@ -89,6 +89,11 @@ proc top_grid {} {
   write_bump_sources $::build_dir/power_sources.toml $bump_pitch $bump_offset
 }
 
+# bumps along one side whose 20 um footprint lies inside the die
+proc bump_count {length pitch offset} {
+  return [expr {int(($length - $offset - 10.0) / $pitch) + 1}]
+}
+
 # every bump's centre has its own net's M9 strap within 10 um in x and M8 strap within 10 um in y
 proc check_bump_straps {pitch offset} {
   set block [ord::get_db_block]
@@ -107,8 +112,8 @@ proc check_bump_straps {pitch offset} {
       }
     }
   }
-  set columns [expr {int(([$die dx] / 1000.0 - $offset) / $pitch) + 1}]
-  set rows [expr {int(([$die dy] / 1000.0 - $offset) / $pitch) + 1}]
+  set columns [bump_count [expr {[$die dx] / 1000.0}] $pitch $offset]
+  set rows [bump_count [expr {[$die dy] / 1000.0}] $pitch $offset]
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
       set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
@@ -145,8 +150,8 @@ proc write_bump_sources {file pitch offset} {
       }
     }
   }
-  set columns [expr {int(([$die dx] / 1000.0 - $offset) / $pitch) + 1}]
-  set rows [expr {int(([$die dy] / 1000.0 - $offset) / $pitch) + 1}]
+  set columns [bump_count [expr {[$die dx] / 1000.0}] $pitch $offset]
+  set rows [bump_count [expr {[$die dy] / 1000.0}] $pitch $offset]
   set points {VDD {} VSS {}}
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
