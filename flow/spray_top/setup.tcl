@@ -49,14 +49,16 @@ set place_repair_tns 100
 # Clock nets route from M4 up, above the pin-access layers.
 set clock_layers M4-M7
 set hold_margin 5
-set cts_repair_setup {-repair_tns 0 -max_passes 20}
+# Setup repair removes no buffers: after the tree it took out the load broadcast's repeaters to
+# tile 3 and left one inverter driving eight tiles, -110 to -516 ps (R23).
+set cts_repair_setup {-repair_tns 0 -max_passes 20 -skip_buffer_removal}
 # Inputs meet their first registers a port buffer from the pin, while the registers' clocks
 # come down the trunk, so hold repair at the top needs more buffers than the tile's.
 set cts_repair_hold {-max_buffer_percent 60}
 
 # routing
 set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
-set route_repair_setup {-repair_tns 0 -max_passes 20}
+set route_repair_setup {-repair_tns 0 -max_passes 20 -skip_buffer_removal}
 set route_slew_margin 20
 # Hold is repaired at the clock tree only. With global-route wires the repair routes again
 # after every buffer, and on the top it had not finished its first pass after 30 minutes.
