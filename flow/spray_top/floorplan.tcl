@@ -189,9 +189,10 @@ place_flop_rows $stage2 [lrange $rows 3 20]
 
 # credit registers
 # The first row's tiles take their credit registers from the north band. The others' stand in
-# the spine beside their own column, halfway between the north edge and the tile's credit pins,
-# because from the north band the lanes to the south row needed more than a cycle (R20 at
-# placement, R18 at sign-off).
+# the spine beside their own column, 40% of the way from the north edge to the tile's credit
+# pins, because from the north band the lanes to the south row needed more than a cycle (R20 at
+# placement, R18 at sign-off). Halfway, the inputs missed by 35 ps after the tree while the
+# outputs had 102 ps to spare (R23), since the ports leave 420 ps and the tile pins 480.
 proc credit_tile {inst} {
   set name [string map {\\ {}} [$inst getName]]
   foreach {pattern width} {{^cr_valid\[(\d+)\]} 2 {^cr_uplink\[(\d+)\]} 12 {^cr_bytes\[(\d+)\]} 28} {
@@ -223,7 +224,7 @@ place_flop_rows $north_credits [lrange $rows end-29 end-22]
 foreach tile {1 2 3 5 6 7} {
   set pin [[[ord::get_db_block] findInst u_tile$tile] findITerm {cr_bytes[0]}]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set y [expr {($die_height + $pin_y / double($dbu)) / 2}]
+  set y [expr {$die_height - 0.4 * ($die_height - $pin_y / double($dbu))}]
   set x [expr {$tile < 4 ? $spine_low + 2.0 : $spine_high - 26.0}]
   set flops [lmap flop [lindex $tile_credits $tile] {list [lindex $flop 0] [expr {round($x * $dbu)}]}]
   place_flop_rows $flops [rows_near $rows $y 3]
