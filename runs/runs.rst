@@ -63,6 +63,8 @@ R20  spray_tile  6b415ca      detailed place,   -193      -278      -     -     
 R21  spray_tile  a5ad1aa      detailed place,   -181      -250      -     -         -    -           118,074
                               setup repair
 R22  spray_top   a51de8c      detailed place    -2.2      -0.003    -     -         -    4,830       27,971
+R23  spray_top   29f165e      detailed place    +0.7      0         -     -         -    -           27,489
+R23  spray_top   7c06fb6      clock tree        -100      -23.2     -50   -         -    6,309       47,625
 ===  ==========  ===========  ================  ========  ========  ====  ========  ===  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -138,3 +140,6 @@ repair of the worst endpoint ran 35 minutes without a result, and without it the
 90 minutes. R22 is the top placed with its credit registers moved (record "The top's credit
 registers and clock estimate"), against R20's views of the placed tile.
 
+R23 is the top against views of main's tile with a clock tree and no repair (record "The top
+against main's tile, through the clock tree"). Its clock-tree row is ``clk_core``'s, with
+``tm_clk`` at -20.0 ps.
