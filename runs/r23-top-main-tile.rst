@@ -2,7 +2,7 @@ The top against main's tile, through the clock tree
 ===================================================
 
 R23 takes the top through floorplan, placement and clock tree (``make top-cts``) on the flow of
-R22 (a51de8c, then 29f165e and 62c61a5), against views of main's tile written from a clock tree
+R22 (a51de8c, then 29f165e and 7c06fb6), against views of main's tile written from a clock tree
 built on R21's placed tile in a scratch script (``clock_tree_synthesis`` as the tile's clock stage
 runs it, with detailed placement, and no repair). The views were written from that database in
 one session a corner (``VIEW_SOURCE=4_cts``). The tile is 217.2 by 149.0 um, and the top
@@ -52,8 +52,13 @@ The first run of the stage repaired setup with buffer removal allowed. Its setup
 eight repeaters of the broadcast and left ``bc_load[103]`` on one INVx11 driving all eight tiles
 (148 fF, 2.76 ns of slew): -110.0 ps before repair, -516.3 ps after it, -521.4 ps at the
 stage's end. Setup repair at the top now runs with ``-skip_buffer_removal`` after the tree and at
-global route (62c61a5); the second run above went from -110.0 to -89.2 ps in repair and ended at
+global route (7c06fb6); the second run above went from -110.0 to -89.2 ps in repair and ended at
 -99.6 ps after hold repair.
 
-Not run: global and detailed routing, sign-off. The credit registers' move (R22) holds here: no
-credit path is among the failing endpoints.
+The credit registers, halfway to their tiles, meet on the way out (+102.1 ps into tile 7) and
+miss on the way in by up to 34.8 ps (``ucr_valid[14]`` to its register, in a scratch timing
+session on the stage's database), since the ports leave 420 ps of the period and the tile pins
+480 ps, and the row taps that clock these registers are padded as late as the north band's. The
+floorplan now places them 40% of the way from the north edge (74ee1c2).
+
+Not run: global and detailed routing, sign-off.
