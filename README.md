@@ -23,7 +23,8 @@ up (R21; -193 ps without, R20) and has not been routed: its clock stage's hold r
 finish in the time that the stage had. The top is routed against R12's tile (R18): sign-off reads setup -153.5 ps and hold -46.4 ps at
 SS, both from a clock balance that the clock stage set against a slow estimate of the trunk
 (since calibrated to R18's extraction, and the credit registers moved toward their tiles, which
-places the top at -2.2 ps, R22),
+places the top with both clocks met against main's tile, R23; after its clock tree the load
+broadcast misses by 99.6 ps, since one register drives all eight tiles),
 92 pins over the slew limit from one shared tie net, and 34 router spacing markers; its DRC and
 IR runs were stopped by the out-of-memory killer, and LVS was not reached. The open items are listed in `signoff/pending` and below.
 
@@ -35,8 +36,8 @@ IR runs were stopped by the out-of-memory killer, and LVS was not reached. The o
 | `clk_core` setup and hold at SS, tile, after global-route repair | - | -783 ps, TNS -1,489 ns, 2,354 endpoints; hold -30.6 ps (scan inputs) | R12, c097f67 |
 | `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | setup -838 ps (SS), -397 ps (TT), -168 ps (FF), TNS -1,566 ns at SS; hold -47 ps (scan inputs to their first flops) | R12 sign-off, ebe895a |
 | detailed-routing violations, tile | 0 | 0 after five passes | R12, 29c46f9 |
-| `clk_core` and `tm_clk` setup at SS, top, at placement | -42 and -45 ps or better | -2.2 ps, TNS -3.4 ps (`clk_core`, load broadcast to tile 3), `tm_clk` +80.9 ps, 27,971 cells, SLVT 1.9%, with the credit registers halfway to their tiles, against views of the placed reworked tile; before the move -84.9 ps, TNS -2.4 ns (`clk_core`, north-band credit registers to tile 7), `tm_clk` meets, against views of the placed reworked tile; 28,852 cells, SLVT 2.6%. Against R12's routed tile: -113.8 ps on one endpoint (`scan_out[49]`, since bounded at 200 ps), `tm_clk` +171.9 ps | R22, a51de8c; R20, 3d5973a; R17, 1bc4976 |
-| `clk_core` and `tm_clk` setup at SS, top, after the clock tree | - | -159.4 ps, TNS -2.3 ns (`clk_core`: `scan_out[49]`, then -30 ps from the load broadcast to the south row's tiles), +101.8 ps (`tm_clk`); hold -1.6 ps after 16,011 hold buffers; 43,301 cells, SLVT 1.0% | R17, 8b1ade9 |
+| `clk_core` and `tm_clk` setup at SS, top, at placement | -42 and -45 ps or better | both met (`clk_core` +0.7 ps, load broadcast to tile 3), 27,489 cells, SLVT 0.8%, against views of main's tile (217.2 by 149.0 um, with a clock tree); -2.2 ps, TNS -3.4 ps, `tm_clk` +80.9 ps, 27,971 cells, with the credit registers halfway to their tiles, against views of the smaller placed tile of fe50f5c; before the move -84.9 ps, TNS -2.4 ns (`clk_core`, north-band credit registers to tile 7), `tm_clk` meets, against views of the placed reworked tile; 28,852 cells, SLVT 2.6%. Against R12's routed tile: -113.8 ps on one endpoint (`scan_out[49]`, since bounded at 200 ps), `tm_clk` +171.9 ps | R23, 29f165e; R22, a51de8c; R20, 3d5973a; R17, 1bc4976 |
+| `clk_core` and `tm_clk` setup at SS, top, after the clock tree | - | against views of main's tile with an unrepaired tree: -99.6 ps, TNS -23.2 ns (`clk_core`, one load-broadcast register for all eight tiles), -20.0 ps (`tm_clk`, stage 1's valid bit to the stage-2 gates); hold -50.4 ps after 15,562 hold buffers; 47,625 cells, SLVT 1.8%. Against R12's routed tile: -159.4 ps, TNS -2.3 ns (`clk_core`: `scan_out[49]`, then -30 ps from the load broadcast to the south row's tiles), +101.8 ps (`tm_clk`); hold -1.6 ps after 16,011 hold buffers; 43,301 cells, SLVT 1.0% | R23, 7c06fb6; R17, 8b1ade9 |
 | global-route overflow, top | 0 | 0; after the stage's repair `clk_core` -157.8 ps, TNS -2.5 ns, `tm_clk` -1.8 ps, with global-route wires; 43,371 cells, SLVT 2.0% | R17, 0b89fa5 |
 | setup and hold, top, routed, sign-off | not negative at SS, TT and FF | setup -153.5 ps at SS, TNS -34.8 ns over 951 endpoints (credit and load registers to the south row, cell-bus stage 1 to stage 2); hold -46.4 ps (SS), -11.2 ps (TT), -19.4 ps (FF) | R18 sign-off, f8d9afd |
 | detailed-routing violations, top | 0 | 34 M2 spacing markers at the spine edge of tiles 4 and 5, after 16 passes | R18, f487f9a |
