@@ -49,6 +49,12 @@ foreach inst [get_cells -filter "ref_name == spray_tile" *] {
 }
 check_macros 8
 
+# Rows are cut around the tiles before any cell is placed. Tapcell cuts only rows that hold no
+# placed cell, and after the port buffers and pin registers it left most rows whole, so the top's
+# M1 rails and V1 arrays crossed the tiles 6 nm off their own (R18, 283,582 V1 and M1 markers at
+# sign-off). The halo leaves room for the port buffers in the edge strips.
+cut_rows -halo_width_x 0.3 -halo_width_y 0.3
+
 # A strip of 1.08 um beside each tile's spine edge is kept free of cells. The router left
 # M2 spacing markers against tiles 4 and 5 there, on wires to cells that abutted the tiles (R18).
 set keepout 1.08
