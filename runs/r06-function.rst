@@ -19,7 +19,7 @@ Run                    Cycles   Main cases
                                 spray together, count held at the maximum and at 0
 ``backpressure``       3,881    both links throttled, no send without a credit
 ``groups``             1,583    fallback, groups 7 and 8, empty mask, kind 3
-``quadrant`` (1 and 2) 875      stamp, dither of tiles and quadrants, remote-load order
+``quadrant`` (1, 2)    875      stamp, dither of tiles and quadrants, remote-load order
 ``load_latency``       185      exact load latency
 ``tie_spread``         1,250    tie shares on groups 0 to 7, 8 to 15, 0 and 1, 1 to 8
 ``tm_link``            1,070    TM link drop with L to O full, restart, and 33 credits

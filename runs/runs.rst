@@ -6,66 +6,67 @@ at SS (0.63 V, 100 C) with 5% derate, 25 ps setup uncertainty and ideal clocks, 
 says otherwise. A dash marks a figure that the stage does not give. Records of the deciding runs
 follow the table.
 
-===  ==========  ===========  ================  ========  ========  ====  ========  ===  ==========  ======
-Run  Level       Commit       Stage reached     WNS (ps)  TNS (ns)  Hold  Overflow  DRC  Area (um2)  Cells
-===  ==========  ===========  ================  ========  ========  ====  ========  ===  ==========  ======
-R01  spray_tile  9fd057c      synthesis         -         -         -     -         -    8,221       64,994
-R02  spray_top   9fd057c      synthesis         -         -         -     -         -    1,361       8,396
-R03  spray_tile  first RTL    global place and  -945      -1,481    -     -         -    12,763      76,716
+===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
+Run  Level       Commit       Stage reached     WNS (ps)  TNS (ns)  Hold  Overflow  DRC       Area (um2)  Cells
+===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
+R01  spray_tile  9fd057c      synthesis         -         -         -     -         -         8,221       64,994
+R02  spray_top   9fd057c      synthesis         -         -         -     -         -         1,361       8,396
+R03  spray_tile  first RTL    global place and  -945      -1,481    -     -         -         12,763      76,716
                  (16 groups)  repair_design
-R04  spray_tile  9fd057c      detailed place    -1,830    -2,687    -     -         -    9,981       72,989
-R05  spray_tile  scratch      global place and  -745      -         -     -         -    -           about
-                 rework       repair_timing                                                          85,000
-R06  spray_tile  e189e4c      synthesis         -         -         -     -         -    9,250       75,089
-R07  spray_tile  c92e00f      detailed place    -995      -1,679    -     -         -    11,144      83,754
-R08  spray_top   see below    detailed place    -815      -149      -     -         -    4,445       22,731
-R09  spray_tile  07f8752      detailed place    -840      -1,191    -     -         -    -           144,975
+R04  spray_tile  9fd057c      detailed place    -1,830    -2,687    -     -         -         9,981       72,989
+R05  spray_tile  scratch      global place and  -745      -         -     -         -         -           about
+                 rework       repair_timing                                                               85,000
+R06  spray_tile  e189e4c      synthesis         -         -         -     -         -         9,250       75,089
+R07  spray_tile  c92e00f      detailed place    -995      -1,679    -     -         -         11,144      83,754
+R08  spray_top   see below    detailed place    -815      -149      -     -         -         4,445       22,731
+R09  spray_tile  07f8752      detailed place    -840      -1,191    -     -         -         -           144,975
                  (branch)
-R10  spray_tile  3b26297      detailed place    -998      -         -     -         -    -           85,695
-R11  spray_top   6dd0553      detailed place    -296      -60.7     -     -         -    5,706       35,480
-R11  spray_top   6dd0553      clock tree        -290      -130.9    -20   -         -    6,330       41,861
-R12  spray_tile  c097f67      detailed place    -998      -1,498    -     -         -    11,481      85,695
-R12  spray_tile  c097f67      clock tree        -828      -1,497    -33   -         -    12,038      90,063
-R12  spray_tile  c097f67      global route,     -783      -1,489    -31   0         -    12,104      90,621
+R10  spray_tile  3b26297      detailed place    -998      -         -     -         -         -           85,695
+R11  spray_top   6dd0553      detailed place    -296      -60.7     -     -         -         5,706       35,480
+R11  spray_top   6dd0553      clock tree        -290      -130.9    -20   -         -         6,330       41,861
+R12  spray_tile  c097f67      detailed place    -998      -1,498    -     -         -         11,481      85,695
+R12  spray_tile  c097f67      clock tree        -828      -1,497    -33   -         -         12,038      90,063
+R12  spray_tile  c097f67      global route,     -783      -1,489    -31   0         -         12,104      90,621
                               repaired
-R12  spray_tile  ebe895a      detailed route,   -838      -1,566    -47   -         0    12,104      90,621
+R12  spray_tile  ebe895a      detailed route,   -838      -1,566    -47   -         0         12,104      90,621
                               sign-off SS
-R13  spray_top   3223ad7      clock tree        -290      -130.9    -20   -         -    6,330       41,861
-R14  spray_tile  07f9625      clock tree        -874      -1,545    -     -         -    12,094      -
+R13  spray_top   3223ad7      clock tree        -290      -130.9    -20   -         -         6,330       41,861
+R14  spray_tile  07f9625      clock tree        -874      -1,545    -     -         -         12,094      -
                  (density
                  0.56)
-R15  spray_tile  640acaa      detailed place    -1,135    -1,900    -     -         -    12,419      91,344
+R15  spray_tile  640acaa      detailed place    -1,135    -1,900    -     -         -         12,419      91,344
                  (gain
                  buffering)
-R15  spray_tile  b6a9e7d      detailed place    -852      -1,242    -     -         -    13,685      101,155
-R15  spray_tile  84634d9      detailed place    -604      -929      -     -         -    14,110      103,382
-R15  spray_tile  ff1f872      detailed place,   -428      -770      -     -         -    14,123      103,528
+R15  spray_tile  b6a9e7d      detailed place    -852      -1,242    -     -         -         13,685      101,155
+R15  spray_tile  84634d9      detailed place    -604      -929      -     -         -         14,110      103,382
+R15  spray_tile  ff1f872      detailed place,   -428      -770      -     -         -         14,123      103,528
                               setup repair
-R15  spray_tile  087c4b4      detailed place,   -453      -848      -     -         -    14,001      102,892
+R15  spray_tile  087c4b4      detailed place,   -453      -848      -     -         -         14,001      102,892
                               setup repair
-R15  spray_tile  6e7655c      detailed place,   -234      -413      -     -         -    14,169      103,973
+R15  spray_tile  6e7655c      detailed place,   -234      -413      -     -         -         14,169      103,973
                               setup repair
-R16  spray_tile  d54088c      routed, repair    -838      -1,566    -29   -         -    -           91,140
+R16  spray_tile  d54088c      routed, repair    -838      -1,566    -29   -         -         -           91,140
                               (stopped)
-R17  spray_top   13a2d2c      detailed place    0         0         -     485,816   -    4,394       26,212
-R17  spray_top   1bc4976      detailed place    -114      -0.1      -     0         -    4,406       26,223
-R17  spray_top   8b1ade9      clock tree        -159      -2.3      -2    -         -    5,781       43,301
-R18  spray_top   f8d9afd      routed, sign-off  -154      -34.8     -46   0         34   5,790       43,371
-R19  spray_tile  e7c3ad3      detailed place,   -245      -293      -     -         -    -           118,135
+R17  spray_top   13a2d2c      detailed place    0         0         -     485,816   -         4,394       26,212
+R17  spray_top   1bc4976      detailed place    -114      -0.1      -     0         -         4,406       26,223
+R17  spray_top   8b1ade9      clock tree        -159      -2.3      -2    -         -         5,781       43,301
+R18  spray_top   f8d9afd      routed, sign-off  -154      -34.8     -46   0         34        5,790       43,371
+R19  spray_tile  e7c3ad3      detailed place,   -245      -293      -     -         -         -           118,135
                               setup repair
-R19  spray_tile  58fcb83      detailed place,   -155      -222      -     -         -    15,528      118,724
+R19  spray_tile  58fcb83      detailed place,   -155      -222      -     -         -         15,528      118,724
                               setup repair
-R20  spray_tile  fe50f5c      detailed place,   -237      -386      -     -         -    -           104,340
+R20  spray_tile  fe50f5c      detailed place,   -237      -386      -     -         -         -           104,340
                               setup repair
-R20  spray_top   3d5973a      detailed place    -85       -2.4      -     -         -    -           28,852
-R20  spray_tile  6b415ca      detailed place,   -193      -278      -     -         -    15,623      118,761
+R20  spray_top   3d5973a      detailed place    -85       -2.4      -     -         -         -           28,852
+R20  spray_tile  6b415ca      detailed place,   -193      -278      -     -         -         15,623      118,761
                               setup repair
-R21  spray_tile  a5ad1aa      detailed place,   -181      -250      -     -         -    -           118,074
+R21  spray_tile  a5ad1aa      detailed place,   -181      -250      -     -         -         -           118,074
                               setup repair
-R22  spray_top   a51de8c      detailed place    -2.2      -0.003    -     -         -    4,830       27,971
-R23  spray_top   29f165e      detailed place    +0.7      0         -     -         -    -           27,489
-R23  spray_top   7c06fb6      clock tree        -100      -23.2     -50   -         -    6,309       47,625
-===  ==========  ===========  ================  ========  ========  ====  ========  ===  ==========  ======
+R22  spray_top   a51de8c      detailed place    -2.2      -0.003    -     -         -         4,830       27,971
+R23  spray_top   29f165e      detailed place    +0.7      0         -     -         -         -           27,489
+R23  spray_top   7c06fb6      clock tree        -100      -23.2     -50   -         -         6,309       47,625
+R24  spray_top   7d0d407      sign-off drc      -         -         -     -         283,582   -           -
+===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
 and R02 counts the top's own cells, with the eight tiles as black boxes. R03 and R05 were
@@ -143,3 +144,6 @@ registers and clock estimate"), against R20's views of the placed tile.
 R23 is the top against views of main's tile with a clock tree and no repair (record "The top
 against main's tile, through the clock tree"). Its clock-tree row is ``clk_core``'s, with
 ``tm_clk`` at -20.0 ps.
+
+R24 is sign-off's DRC alone on R18's layout (record "The top's DRC at sign-off"); its DRC count
+is the judged markers over the 504 windows that the deck ran.

@@ -25,8 +25,9 @@ SS, both from a clock balance that the clock stage set against a slow estimate o
 (since calibrated to R18's extraction, and the credit registers moved toward their tiles, which
 places the top with both clocks met against main's tile, R23; after its clock tree the load
 broadcast misses by 99.6 ps, since one register drives all eight tiles),
-92 pins over the slew limit from one shared tie net, and 34 router spacing markers; its DRC and
-IR runs were stopped by the out-of-memory killer, and LVS was not reached. The open items are listed in `signoff/pending` and below.
+92 pins over the slew limit from one shared tie net, and 34 router spacing markers; its DRC fails
+four V1 and M1 rules where the top's cell rails cross the tiles (R24; the floorplan now cuts
+those rows), its IR run was stopped by the out-of-memory killer, and LVS was not reached. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -52,7 +53,7 @@ IR runs were stopped by the out-of-memory killer, and LVS was not reached. The o
 | RTL line and branch coverage | 90% | 99.3% lines, 99.1% branches (tile); 99.4% and 99.1% (top) | sign-off coverage on the merged RTL, 39f64c9; the top again at e3edc11 |
 | mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 100% and 90% (top); the loop compare's survivor is caught by the threshold edges of `test=credits`, and the three left are reset and link-state terms that no port shows (record "Testbench, mutants and coverage") | sign-off mutants, e3edc11 |
 | `clk_core` skew, flat | at most 100 ps | 216.5 ps at SS in func over 57,732 registers, from `row_quadrant_q[5]` (earliest) to a register of tile 4 (latest); FF not run | R18, own check (`make check-skew`, SS only) at 6d32cde |
-| IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; top: not measured, DRC stopped by the out-of-memory killer at 40 of 504 windows, IR stopped by it at 41.4 GB in a run of the remaining checks, LVS not reached | R12 sign-off, ebe895a; R18 sign-off, f8d9afd |
+| IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; top: DRC fails four rules over 504 of 2,520 windows (283,582 V1 and M1 markers, where the top's rails cross the tiles, since cut in the floorplan); IR stopped by the out-of-memory killer at 41.4 GB in a run of the remaining checks, LVS not reached | R12 sign-off, ebe895a; R24 (sign-off drc on R18's layout, 7d0d407); R18 sign-off, f8d9afd |
 | sign-off verdict, tile | SIGNOFF PASS | SIGNOFF FAIL only on the record's stale pending row, since removed; slack and electrical open, 25 checks passed; `runs/signoff.csv` written | R12 database, sign-off with `--record` at 640acaa |
 
 ## Use
