@@ -59,6 +59,10 @@ The credit registers, halfway to their tiles, meet on the way out (+102.1 ps int
 miss on the way in by up to 34.8 ps (``ucr_valid[14]`` to its register, in a scratch timing
 session on the stage's database), since the ports leave 420 ps of the period and the tile pins
 480 ps, and the row taps that clock these registers are padded as late as the north band's. The
-floorplan now places them 40% of the way from the north edge (74ee1c2).
+floorplan now places them 40% of the way from the north edge (74ee1c2). A third run of the
+floorplan, placement and clock stages with that setting met at placement (both clocks), and after
+the tree read ``clk_core`` -91.6 ps (TNS -19.6 ns, the load broadcast again), ``tm_clk``
+-20.6 ps and hold -52.4 ps after 15,568 buffers, with the credit inputs at +9.3 ps
+(``cr_valid[15]``) and the outputs at +73.0 ps (tile 3's ``cr_valid[1]``).
 
 Not run: global and detailed routing, sign-off.
