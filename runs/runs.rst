@@ -137,8 +137,9 @@ loads into the eligibility compares to the search's winner into ``u_inflight.cou
 A second variant, setup repair over the worst 20% of endpoints for up to 300 passes, was stopped
 after 25 minutes in repair without a result. R21's clock stage was stopped twice: its setup
 repair of the worst endpoint ran 35 minutes without a result, and without it the hold repair
-(2,947 endpoints, -46.5 ps, TNS -20.1 ns, against 1,302 endpoints in R12) was still running after
-90 minutes. R22 is the top placed with its credit registers moved (record "The top's credit
+(2,947 endpoints, -46.5 ps, TNS -20.1 ns, against 1,302 endpoints in R12) was stopped after
+3 h 20 min; a stack sample of it, taken with gdb, was in the search of required times that the
+resizer runs after each hold buffer. R22 is the top placed with its credit registers moved (record "The top's credit
 registers and clock estimate"), against R20's views of the placed tile.
 
 R23 is the top against views of main's tile with a clock tree and no repair (record "The top
