@@ -34,5 +34,7 @@ Fix
 ---
 
 The top's floorplan cuts the rows around the tiles itself, before placing any cell, with a halo
-of 0.3 um that leaves the edge strips 3.2 um of row for the port buffers (759a365). This has
-been run through the floorplan stage only; the routed top and its DRC are still to come.
+of 0.3 um that leaves the edge strips 3.2 um of row for the port buffers (759a365). Run through
+the floorplan stage against R23's views, it leaves no row and no M1 or M2 rail shape of VDD over
+a tile, against 1,800 rows and 2,164 rail shapes in R23's floorplan (a scratch script over the
+two databases). The routed top and its DRC are still to come.
