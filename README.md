@@ -13,14 +13,15 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 
 *`spray_tile` routed (run R12): RVT cells in blue (the flops along the descriptor edge, west),
 LVT in green, SLVT in red. The routed top (R18), with the tiles in grey, is in
-`runs/spray_top_route.png`, and its placement (R17) in `runs/spray_top_place.png`.*
+`runs/spray_top_route.png`, and its placement against main's tile (R23, with the credit registers 40% of the way to
+their tiles, 74ee1c2) in `runs/spray_top_place.png`.*
 
 **The design is not signed off.** Both levels have GDS. The tile is routed with no
 detailed-routing violation and misses the 840 ps clock by 838 ps at sign-off's slow corner
 (R12), in its in-flight loop; that tile has the RTL from before the loop's rework. The reworked
 loop, now on main with eight scan chains a tile, places at -180.6 ps with scan flops free to size
-up (R21; -193 ps without, R20) and has not been routed: its clock stage's hold repair did not
-finish in the time that the stage had. The top is routed against R12's tile (R18): sign-off reads setup -153.5 ps and hold -46.4 ps at
+up (R21; -193 ps without, R20) and has not been routed: its clock stage's hold repair was
+stopped after 3 h 20 min. The top is routed against R12's tile (R18): sign-off reads setup -153.5 ps and hold -46.4 ps at
 SS, both from a clock balance that the clock stage set against a slow estimate of the trunk
 (since calibrated to R18's extraction, and the credit registers moved toward their tiles, which
 places the top with both clocks met against main's tile, R23; after its clock tree the load
