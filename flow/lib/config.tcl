@@ -50,3 +50,8 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 set tap_master TAPCELL_ASAP7_75t_R
 set scan_master SDFHx1_ASAP7_75t_R
 set port_buffer_cell BUFx4f_ASAP7_75t_R
+
+# hold repair in rounds ahead of the resizer's, off unless a level asks for it
+set hold_rounds 0
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_setup_reserve 40

@@ -1,6 +1,7 @@
 source flow/lib/open.tcl
 source flow/lib/reports.tcl
 source flow/lib/pdn.tcl
+source flow/lib/hold.tcl
 
 read_libraries_corners [list $slow_corner $fast_corner]
 read_db $build_dir/3_place.odb
@@ -33,7 +34,15 @@ if {$cts_repair_setup ne "none"} {
 }
 detailed_placement -max_displacement $place_max_displacement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin {*}$cts_repair_hold
+# The rounds run again after legalization, which moves some of their buffers.
+if {$hold_rounds > 0} {
+  repair_hold_rounds $hold_margin $hold_buffer $hold_setup_reserve $hold_rounds
+  detailed_placement -max_displacement $place_max_displacement
+  estimate_parasitics -placement
+  repair_hold_rounds $hold_margin $hold_buffer $hold_setup_reserve 2
+} else {
+  repair_timing -hold -hold_margin $hold_margin {*}$cts_repair_hold
+}
 detailed_placement -max_displacement $place_max_displacement
 optimize_mirroring
 set violations [check_placement -verbose -report_file_name $report_dir/4_cts.placement.txt]

@@ -1,6 +1,7 @@
 source flow/lib/open.tcl
 source flow/lib/reports.tcl
 source flow/lib/pdn.tcl
+source flow/lib/hold.tcl
 
 read_libraries_corners [list $slow_corner $fast_corner]
 read_db $build_dir/4_cts.odb
@@ -29,7 +30,9 @@ repair_design -slew_margin $route_slew_margin
 if {$route_repair_setup ne "none"} {
   repair_timing -setup -skip_last_gasp {*}$route_repair_setup
 }
-if {![info exists route_repair_hold] || $route_repair_hold ne "none"} {
+if {$hold_rounds > 0} {
+  repair_hold_rounds $hold_margin $hold_buffer $hold_setup_reserve $hold_rounds
+} elseif {![info exists route_repair_hold] || $route_repair_hold ne "none"} {
   repair_timing -hold -hold_margin $hold_margin {*}$cts_repair_hold
 }
 detailed_placement -max_displacement $place_max_displacement

@@ -55,6 +55,10 @@ set view_source 6_final
 # Clock nets route from M4 up, above the pin-access layers.
 set clock_layers M4-M6
 set hold_margin 5
+# Hold is repaired in rounds, each buffering every endpoint under the margin at once, in place
+# of the resizer's repair. That had not finished after 3 h 20 min (R21), nor after 15 minutes
+# on the last 11 endpoints that the rounds left, since it times the tile again after every buffer.
+set hold_rounds 8
 # Setup repair after the tree ran 35 minutes on the worst endpoint alone with both corners
 # loaded, without a result, so the tile repairs setup at placement and global route only.
 set cts_repair_setup none
