@@ -140,21 +140,23 @@ Top
 Module            Function
 ================  ==============================================================================
 ``top_quantize``  16 egress ports: occupancy and credit to a 4-bit log-scale load
-``top_loads``     merge of 16 local and 48 remote loads, 256-bit broadcast register
+``top_loads``     merge of 16 local and 48 remote loads, a 256-bit broadcast register per tile row
 ``top_credit``    16 credit-return lanes, lanes 2\ *t* and 2\ *t* + 1 to tile *t*
 ``top_cellbus``   two stages of 1,024 data bits and valid on ``tm_clk``
 ================  ==============================================================================
 
 The load path takes four ``clk_core`` registers from the ports to the tiles: egress-state port
 register, quantizer register, broadcast register and the tile's load register. The remote loads
-pass a plain register in place of the quantizer. The broadcast register sits in the north band
-and drives the 256 load bits down the spine to all eight tiles, with up to 480 ps of the period
-for the wire. The latency is 4 cycles for every tile, within the limit of 6.
+pass a plain register in place of the quantizer. The broadcast register has one copy for each
+tile row, placed in the spine level with the row's ``bc_load`` pins, so the long wire from the
+north band lies between the merge and the copies and each copy reaches its two tiles within a
+few micrometres. The latency is 4 cycles for every tile, within the limit of 6.
 
 Credit returns are registered once at the north edge and reach the tiles' ``cr_*`` pins in the
 next cycle. The cell bus enters at the north edge and leaves at the south edge. Its valid bits
 run on the free ``tm_clk`` with the reset, and only the data registers are gated (stage 1 by
-``cb_in_valid``, stage 2 by stage 1's valid), in groups of 64 bits.
+``cb_in_valid``, stage 2 by stage 1's valid), in groups of 64 bits. Stage 1's valid register
+feeds only the south band, so it is placed there beside the output valid.
 
 Floorplan
 ---------
@@ -169,8 +171,8 @@ Region                        Contents
 west and east strips, 4 um    the top's port buffers for the descriptor links
 tile columns                  tiles 0 to 3 (west) and 4 to 7 (east), channels at most 12 um
 spine, about 80 um            cell bus, load broadcast and credit lanes, north to south on M5 and
-                              M7, row taps on M4 and M6, the row reset registers
-north band, about 20 um       input registers, quantizer, broadcast register, synchronizers,
+                              M7, row taps on M4 and M6, the row reset and broadcast registers
+north band, about 20 um       input registers, quantizer, load merge, synchronizers,
                               cell-bus stage 1
 south band, about 10 um       cell-bus stage 2
 ============================  ====================================================================

@@ -147,7 +147,7 @@ module spray_top (
 
   // load broadcast
   logic [63:0] local_load;
-  logic [255:0] bc_load;
+  logic [3:0][255:0] bc_load;
 
   top_quantize u_quantize (
     .clk(clk_core),
@@ -210,7 +210,7 @@ module spray_top (
     .tmd_credit(tmd0_credit),
     .tmd_tx_ready(tmd0_tx_ready),
     .tmd_rx_ready(tmd0_rx_ready),
-    .bc_load(bc_load),
+    .bc_load(bc_load[0]),
     .cr_valid(cr_valid[1:0]),
     .cr_uplink(cr_uplink[11:0]),
     .cr_bytes(cr_bytes[27:0]),
@@ -235,7 +235,7 @@ module spray_top (
     .tmd_credit(tmd1_credit),
     .tmd_tx_ready(tmd1_tx_ready),
     .tmd_rx_ready(tmd1_rx_ready),
-    .bc_load(bc_load),
+    .bc_load(bc_load[1]),
     .cr_valid(cr_valid[3:2]),
     .cr_uplink(cr_uplink[23:12]),
     .cr_bytes(cr_bytes[55:28]),
@@ -260,7 +260,7 @@ module spray_top (
     .tmd_credit(tmd2_credit),
     .tmd_tx_ready(tmd2_tx_ready),
     .tmd_rx_ready(tmd2_rx_ready),
-    .bc_load(bc_load),
+    .bc_load(bc_load[2]),
     .cr_valid(cr_valid[5:4]),
     .cr_uplink(cr_uplink[35:24]),
     .cr_bytes(cr_bytes[83:56]),
@@ -285,7 +285,7 @@ module spray_top (
     .tmd_credit(tmd3_credit),
     .tmd_tx_ready(tmd3_tx_ready),
     .tmd_rx_ready(tmd3_rx_ready),
-    .bc_load(bc_load),
+    .bc_load(bc_load[3]),
     .cr_valid(cr_valid[7:6]),
     .cr_uplink(cr_uplink[47:36]),
     .cr_bytes(cr_bytes[111:84]),
@@ -310,7 +310,7 @@ module spray_top (
     .tmd_credit(tmd4_credit),
     .tmd_tx_ready(tmd4_tx_ready),
     .tmd_rx_ready(tmd4_rx_ready),
-    .bc_load(bc_load),
+    .bc_load(bc_load[0]),
     .cr_valid(cr_valid[9:8]),
     .cr_uplink(cr_uplink[59:48]),
     .cr_bytes(cr_bytes[139:112]),
@@ -335,7 +335,7 @@ module spray_top (
     .tmd_credit(tmd5_credit),
     .tmd_tx_ready(tmd5_tx_ready),
     .tmd_rx_ready(tmd5_rx_ready),
-    .bc_load(bc_load),
+    .bc_load(bc_load[1]),
     .cr_valid(cr_valid[11:10]),
     .cr_uplink(cr_uplink[71:60]),
     .cr_bytes(cr_bytes[167:140]),
@@ -360,7 +360,7 @@ module spray_top (
     .tmd_credit(tmd6_credit),
     .tmd_tx_ready(tmd6_tx_ready),
     .tmd_rx_ready(tmd6_rx_ready),
-    .bc_load(bc_load),
+    .bc_load(bc_load[2]),
     .cr_valid(cr_valid[13:12]),
     .cr_uplink(cr_uplink[83:72]),
     .cr_bytes(cr_bytes[195:168]),
@@ -385,7 +385,7 @@ module spray_top (
     .tmd_credit(tmd7_credit),
     .tmd_tx_ready(tmd7_tx_ready),
     .tmd_rx_ready(tmd7_rx_ready),
-    .bc_load(bc_load),
+    .bc_load(bc_load[3]),
     .cr_valid(cr_valid[15:14]),
     .cr_uplink(cr_uplink[95:84]),
     .cr_bytes(cr_bytes[223:196]),
