@@ -155,8 +155,7 @@ few micrometres. The latency is 4 cycles for every tile, within the limit of 6.
 Credit returns are registered once at the north edge and reach the tiles' ``cr_*`` pins in the
 next cycle. The cell bus enters at the north edge and leaves at the south edge. Its valid bits
 run on the free ``tm_clk`` with the reset, and only the data registers are gated (stage 1 by
-``cb_in_valid``, stage 2 by stage 1's valid), in groups of 64 bits. Stage 1's valid register
-feeds only the south band, so it is placed there beside the output valid.
+``cb_in_valid``, stage 2 by stage 1's valid), in groups of 64 bits.
 
 Floorplan
 ---------

@@ -32,6 +32,15 @@ buffer_enable_port $scan_enable_port
 write_stage 3_1_global_place
 estimate_parasitics -placement
 
+# Cells that the floorplan placed and fixed are released to the legalizer once global placement
+# is done, because repair may size one up over its neighbours (a port buffer to BUFx12f, and
+# flops in the cell bus's rows to SDFHx2).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # electrical repair and, where the level asks for it, setup repair of the worst paths
 repair_design
 if {$place_repair_tns ne ""} {

@@ -53,20 +53,24 @@ check_macros 8
 # placed cell, and after the port buffers and pin registers it left most rows whole, so the top's
 # M1 rails and V1 arrays crossed the tiles 6 nm off their own (R18, 283,582 V1 and M1 markers at
 # sign-off). The halo leaves room for the port buffers in the edge strips.
-cut_rows -halo_width_x 0.3 -halo_width_y 0.3
+set row_halo 0.3
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 
 # A strip of 1.08 um beside each tile's spine edge is kept free of cells. The router left
 # M2 spacing markers against tiles 4 and 5 there, on wires to cells that abutted the tiles (R18).
+# The strip starts after the end cap that tapcell puts at the end of each cut row, since the
+# detailed placer counts a cell under a blockage as out of its row.
 set keepout 1.08
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set end_cap [expr {round((ceil($row_halo / $site_width) * $site_width) * $dbu) + [[[ord::get_db] findMaster $tap_master] getWidth]}]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MY"} {
     set low [expr {[$box xMin] - round($keepout * $dbu)}]
-    set high [$box xMin]
+    set high [expr {[$box xMin] - $end_cap}]
   } else {
-    set low [$box xMax]
+    set low [expr {[$box xMax] + $end_cap}]
     set high [expr {[$box xMax] + round($keepout * $dbu)}]
   }
   odb::dbBlockage_create [ord::get_db_block] $low [$box yMin] $high [$box yMax]
@@ -209,8 +213,14 @@ proc credit_tile {inst} {
   error "no tile for credit register $name"
 }
 
-proc rows_near {rows y count} {
+# Rows are cut around the tiles, so only the pieces that reach x count.
+proc rows_near {rows x y count} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rows [lmap row $rows {
+    set box [$row getBBox]
+    if {[$box xMin] > round($x * $dbu) || [$box xMax] < round($x * $dbu)} continue
+    set row
+  }]
   set distances [lmap row $rows {list $row [expr {abs([lindex [$row getOrigin] 1] / double($dbu) - $y)}]}]
   return [lmap pair [lrange [lsort -real -index 1 $distances] 0 [expr {$count - 1}]] {lindex $pair 0}]
 }
@@ -233,8 +243,65 @@ foreach tile {1 2 3 5 6 7} {
   set y [expr {$die_height - 0.4 * ($die_height - $pin_y / double($dbu))}]
   set x [expr {$tile < 4 ? $spine_low + 2.0 : $spine_high - 26.0}]
   set flops [lmap flop [lindex $tile_credits $tile] {list [lindex $flop 0] [expr {round($x * $dbu)}]}]
-  place_flop_rows $flops [rows_near $rows $y 3]
+  place_flop_rows $flops [rows_near $rows $x $y 3]
 }
+
+# load broadcast registers
+# Each tile row has its own copy of the 256 load registers, shared by tiles r and r + 4, and each
+# register stands in the middle of the spine level with its bit's pins on the two tiles. One
+# register for all eight tiles needed 588 ps from the north band to the south row (R23).
+# The copies fill each row from the middle outwards, and keep clear of the tap columns.
+proc place_flop_column {flops x_center rows} {
+  global site_width
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site [expr {round($site_width * $dbu)}]
+  set core_left [[$block getCoreArea] xMin]
+  set tap_pitch [expr {462 * $site}]
+  set center [expr {$core_left + round(($x_center * $dbu - $core_left) / double($site)) * $site}]
+  foreach flop [lsort -real -index 1 $flops] {
+    lassign $flop inst y
+    set row [lindex [rows_near $rows $x_center $y 1] 0]
+    set width [[$inst getMaster] getWidth]
+    if {![info exists fill($row)]} {
+      set fill($row) [list $center $center]
+    }
+    lassign $fill($row) low high
+    if {$center - $low <= $high - $center} {
+      set x [expr {$low - $width}]
+    } else {
+      set x $high
+    }
+    set tap [expr {$core_left + (($x + $width + $site - $core_left) / $tap_pitch) * $tap_pitch}]
+    if {$x < $tap + 3 * $site && $x + $width + $site > $tap} {
+      set x [expr {$x < $center ? $tap - $width - $site : $tap + 3 * $site}]
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+    set fill($row) [list [expr {min($low, $x)}] [expr {max($high, $x + $width)}]]
+  }
+}
+
+set spine_middle [expr {($spine_low + $spine_high) / 2.0}]
+set spine_rows [lmap row $rows {
+  set box [$row getBBox]
+  if {[$box xMin] > round(($spine_middle - 20.0) * $dbu) || [$box xMax] < round(($spine_middle + 20.0) * $dbu)} continue
+  set row
+}]
+set load_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^bc_load\[(\d+)\]\$} $name -> bit]} continue
+  set tile [expr {$bit / 256}]
+  set pin [[[ord::get_db_block] findInst u_tile$tile] findITerm "bc_load\[[expr {$bit % 256}]\]"]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lappend load_flops [list $inst [expr {$pin_y / double($dbu)}]]
+}
+if {[llength $load_flops] != 1024} {
+  error "[llength $load_flops] load broadcast registers found, 1024 expected"
+}
+place_flop_column $load_flops $spine_middle $spine_rows
 
 # cell-bus clock gates
 # Each segment's gate stands in the row between its flops and the next band, at the middle
