@@ -30,16 +30,26 @@ repair_design -slew_margin $route_slew_margin
 if {$route_repair_setup ne "none"} {
   repair_timing -setup -skip_last_gasp {*}$route_repair_setup
 }
+# The hold rounds judge hold on placement estimates, because with global-route parasitics every
+# buffer they insert routes its nets again (a first round ran 25 minutes without finishing).
 if {$hold_rounds > 0} {
+  estimate_parasitics -placement
+  global_route -start_incremental
   repair_hold_rounds $hold_margin $hold_buffer $hold_setup_reserve $hold_rounds
-} elseif {![info exists route_repair_hold] || $route_repair_hold ne "none"} {
-  repair_timing -hold -hold_margin $hold_margin {*}$cts_repair_hold
+  detailed_placement -max_displacement $place_max_displacement
+  check_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_incremental.congestion.rpt \
+    -guide_file $build_dir/route.guide
+} else {
+  if {![info exists route_repair_hold] || $route_repair_hold ne "none"} {
+    repair_timing -hold -hold_margin $hold_margin {*}$cts_repair_hold
+  }
+  detailed_placement -max_displacement $place_max_displacement
+  check_placement
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_incremental.congestion.rpt \
+    -guide_file $build_dir/route.guide
 }
-detailed_placement -max_displacement $place_max_displacement
-check_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_incremental.congestion.rpt \
-  -guide_file $build_dir/route.guide
 estimate_parasitics -global_routing
 report_stage 5_1_grt_repaired $clocks
 write_stage 5_1_grt
