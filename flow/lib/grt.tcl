@@ -32,7 +32,10 @@ if {$route_repair_setup ne "none"} {
 }
 # The hold rounds judge hold on placement estimates, because with global-route parasitics every
 # buffer they insert routes its nets again (a first round ran 25 minutes without finishing).
+# The clock nets take the clock stage's wire estimate. With the platform's, a round found 3,554
+# endpoints that the clock stage had left at 3.
 if {$hold_rounds > 0} {
+  set_wire_rc -clock {*}$clock_wire_rc
   estimate_parasitics -placement
   global_route -start_incremental
   repair_hold_rounds $hold_margin $hold_buffer $hold_setup_reserve $hold_rounds

@@ -52,6 +52,8 @@ set place_repair_passes 1000
 set view_source 6_final
 
 # clock tree and repair
+# The platform's clock wire estimate is for the thin layers, and the tree is routed on M5.
+set clock_wire_rc {-layer M5}
 # Clock nets route from M4 up, above the pin-access layers.
 set clock_layers M4-M6
 set hold_margin 5
