@@ -248,8 +248,10 @@ foreach tile {1 2 3 5 6 7} {
 
 # load broadcast registers
 # Each tile row has its own copy of the 256 load registers, shared by tiles r and r + 4, and each
-# register stands in the middle of the spine level with its bit's pins on the two tiles. One
-# register for all eight tiles needed 588 ps from the north band to the south row (R23).
+# register stands in the middle of the spine, 30% of the way from its bit's pins on the two tiles
+# toward the north edge. One register for all eight tiles needed 588 ps from the north band to
+# the south row (R23). Level with their pins, the south row's copies missed by 48.5 ps on the
+# lane from the merge after the tree, with most of the period to spare toward the tiles (R26).
 # The copies fill each row from the middle outwards, and keep clear of the tap columns.
 proc place_flop_column {flops x_center rows} {
   global site_width
@@ -289,6 +291,7 @@ set spine_rows [lmap row $rows {
   if {[$box xMin] > round(($spine_middle - 20.0) * $dbu) || [$box xMax] < round(($spine_middle + 20.0) * $dbu)} continue
   set row
 }]
+set load_lead 0.3
 set load_flops {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -296,7 +299,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set tile [expr {$bit / 256}]
   set pin [[[ord::get_db_block] findInst u_tile$tile] findITerm "bc_load\[[expr {$bit % 256}]\]"]
   lassign [$pin getAvgXY] found pin_x pin_y
-  lappend load_flops [list $inst [expr {$pin_y / double($dbu)}]]
+  set y [expr {$pin_y / double($dbu)}]
+  lappend load_flops [list $inst [expr {$y + $load_lead * ($die_height - $y)}]]
 }
 if {[llength $load_flops] != 1024} {
   error "[llength $load_flops] load broadcast registers found, 1024 expected"
