@@ -66,6 +66,13 @@ R22  spray_top   a51de8c      detailed place    -2.2      -0.003    -     -     
 R23  spray_top   29f165e      detailed place    +0.7      0         -     -         -         -           27,489
 R23  spray_top   7c06fb6      clock tree        -100      -23.2     -50   -         -         6,309       47,625
 R24  spray_top   7d0d407      sign-off drc      -         -         -     -         283,582   -           -
+R25  spray_tile  c5c324b      clock tree,       -243      -369      -32   -         -         16,333      125,264
+                              hold rounds
+R25  spray_tile  f9176da      global route,     -269      -403      -63   0         -         16,644      129,325
+                              repaired
+R26  spray_top   3240354      clock tree        -49       -2.7      -21   -         -         6,678       43,807
+R26  spray_top   eaf6055      detailed place    +24.9     0         -     -         -         5,504       26,434
+R26  spray_top   eaf6055      clock tree        +0.2      0         -26   -         -         7,032       45,861
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -148,3 +155,11 @@ against main's tile, through the clock tree"). Its clock-tree row is ``clk_core`
 
 R24 is sign-off's DRC alone on R18's layout (record "The top's DRC at sign-off"); its DRC count
 is the judged markers over the 504 windows that the deck ran.
+
+R25 is main's tile from R21's placement through the clock tree and global route with hold
+repaired in rounds (record "The tile's hold repair in rounds"); its hold figures are at the
+worst corner, with placement estimates after the tree and global-route parasitics after global
+routing. R26 is the top with a load broadcast register for each tile row, against views of
+R25's clock stage (record "The top's load broadcast by row"); its 3240354 row has the copies
+level with their tile pins, and its clock-tree rows give ``clk_core``, with ``tm_clk`` at
+-15.1 ps (3240354) and +75.4 ps.
