@@ -14,8 +14,10 @@ set_routing_layers -signal $lowest_signal_layer-$max_routing_layer -clock $clock
 source flow/$level/clock.tcl
 set_propagated_clock [all_clocks]
 
-# The port budgets count from the mean clock arrival at the port registers, which the
-# constraints find only once the tree exists, so they are read again.
+# The port budgets count from the register whose clock arrives nearest the mean, which the
+# constraints find only once the tree and its wires exist, so they are read again after the
+# estimate. Read before it, they chose by cell delays alone.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
@@ -23,7 +25,6 @@ read_constraints $func_sdc
 # repair with the functional ones. Sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports $scan_enable_port]
 
-estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/4_cts.skew.txt
 report_clock_latency -digits 1 > $report_dir/4_cts.latency.txt
 

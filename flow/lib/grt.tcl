@@ -21,6 +21,12 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_grt.congestion.rpt \
   -guide_file $build_dir/route.guide
 estimate_parasitics -global_routing
+
+# The port budgets' reference registers are chosen again with the routed clock wires, as in the
+# clock stage. Chosen by cell delays alone, the top's tm_clk inputs counted from stage 1's free
+# valid register, 308 ps before the register nearest the mean (R26).
+read_constraints $func_sdc
+unset_case_analysis [get_ports $scan_enable_port]
 report_stage 5_1_grt $clocks
 
 # repair with global-route wires, then legalize the changes
