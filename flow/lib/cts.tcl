@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 
 # The port budgets count from the register whose clock arrives nearest the mean, which the
 # constraints find only once the tree and its wires exist, so they are read again after the
-# estimate. Read before it, they chose by cell delays alone.
+# estimate.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $func_sdc
