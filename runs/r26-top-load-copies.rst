@@ -65,4 +65,34 @@ egress-state port into its input register. The taps were balanced to 786 to 807 
 view's 309.1 ps of tile insertion; the report lists no tap for row 3's registers, which was not
 looked into.
 
-Not run: global and detailed routing and sign-off of this top.
+Global route
+------------
+
+The stage's first run on this database read the top's ``tm_clk`` hold at -107.6 ps, from
+``cb_in_data`` into stage 1. The constraints had been read before any wire estimate, and
+``at_mean_arrival`` had taken as the inputs' reference the register whose clock arrived nearest
+the mean by cell delays alone: stage 1's free valid register, 308 ps before the register that it
+takes with the wires. A scratch session on the clock-stage database read the hold on
+``cb_in_data[103]`` at -99.3 ps with the first order and +208.9 ps with the second. The clock
+stage and the global route now read the constraints again after the estimate (ff8b0de). The
+clock stage read the same figures in either order; the rows below are from the second run.
+
+==============================  ==================  ==================
+SS, func                        global route        after repair
+==============================  ==================  ==================
+``clk_core`` WNS                -66.0 ps            -18.2 ps
+``clk_core`` TNS                -4.7 ns             -2.3 ns
+``tm_clk`` WNS                  +84.0 ps            +84.0 ps
+hold, worst (FF)                -                   -88.3 ps
+cells                           45,861              46,234
+SLVT                            1.4%                3.1%
+==============================  ==================  ==================
+
+The worst setup path after repair is an egress-state port into its input register, whose budget
+counts from the register nearest the mean clock arrival. The top repairs no hold at global route
+(a setting of the top's from R18), and the worst hold misses are the descriptor links' ready
+inputs into the tiles at FF (``ing7_tx_ready``, -88.3 ps), where the tile's view asks for the bit
+166.8 ps after the tile's clock pin. No congestion report was written, which the router does only
+with overflow.
+
+Not run: detailed routing and sign-off of this top.

@@ -73,6 +73,8 @@ R25  spray_tile  f9176da      global route,     -269      -403      -63   0     
 R26  spray_top   3240354      clock tree        -49       -2.7      -21   -         -         6,678       43,807
 R26  spray_top   eaf6055      detailed place    +24.9     0         -     -         -         5,504       26,434
 R26  spray_top   eaf6055      clock tree        +0.2      0         -26   -         -         7,032       45,861
+R26  spray_top   ff8b0de      global route,     -18.2     -2.3      -88   0         -         7,088       46,234
+                              repaired
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -161,5 +163,5 @@ repaired in rounds (record "The tile's hold repair in rounds"); its hold figures
 worst corner, with placement estimates after the tree and global-route parasitics after global
 routing. R26 is the top with a load broadcast register for each tile row, against views of
 R25's clock stage (record "The top's load broadcast by row"); its 3240354 row has the copies
-level with their tile pins, and its clock-tree rows give ``clk_core``, with ``tm_clk`` at
--15.1 ps (3240354) and +75.4 ps.
+level with their tile pins, and its clock-tree and global-route rows give ``clk_core``, with ``tm_clk`` at
+-15.1 ps (3240354), +75.4 ps and +84.0 ps.
