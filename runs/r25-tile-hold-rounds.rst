@@ -76,7 +76,10 @@ figures, and its first round found 3,554 endpoints. It was stopped, and the cloc
 became a setting that both stages read (f9176da). With it the rounds still found 2,453
 endpoints under the margin after the stage's slew repair, and buffered them in four rounds
 (2,445, 1,393, 39 and 1 buffers). Why the same estimate reads so many more endpoints than at the
-end of the clock stage was not found.
+end of the clock stage was not found. Both stages of R25 read the constraints before any wire
+estimate, so the port budgets counted from a reference register chosen by cell delays alone,
+which R26 later showed to matter at the top's global route (ff8b0de); whether the choice
+differs on the tile was not checked.
 
 ============================  ======================  ======================
 SS, func                      global route            after repair
