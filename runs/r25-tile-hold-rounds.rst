@@ -65,6 +65,11 @@ cell area                     -                       16,332.5 um2
 SLVT                          -                       1.9%
 ============================  ======================  ======================
 
+The three endpoints left are the first flops of chains whose scan inputs arrive at the tile's
+pin with the 700 ps budget that the constraints give ``scan_in``, so no buffer fits in front of
+them. Setup after the tree is worse than at placement by the clock skew above, on the same
+paths, from the mask registers into ``u_inflight.count``.
+
 Global route
 ------------
 
@@ -95,7 +100,20 @@ utilization                   -                       53.0%
 The hold figures are with global-route parasitics and are led by the same first flops of chains.
 The stage's log holds no router summary, and no congestion report was written; the router stops
 the stage with an error on overflow unless told otherwise, so the overflow is counted as 0.
-The three endpoints left are the first flops of chains whose scan inputs arrive at the tile's
-pin with the 700 ps budget that the constraints give ``scan_in``, so no buffer fits in front of
-them. Setup after the tree is worse than at placement by the clock skew above, on the same
-paths, from the mask registers into ``u_inflight.count``.
+
+Detailed route
+--------------
+
+Detailed routing (twelve threads, at most 16 passes) from the repaired global route had not
+ended after ROUTE_TIME, when this record was written. Its passes so far, from the route log:
+
+==========  ===========  ===============
+Pass        Violations   Minutes
+==========  ===========  ===============
+0           31,474       25
+1           4,932        32
+2           3,657        25
+==========  ===========  ===============
+
+Its peak memory was 37.6 GB in the log's last report, against 30.9 GB for R12's tile. No routed
+database of R25 exists yet, so no sign-off was run.
