@@ -104,16 +104,23 @@ the stage with an error on overflow unless told otherwise, so the overflow is co
 Detailed route
 --------------
 
-Detailed routing (twelve threads, at most 16 passes) from the repaired global route had not
-ended after ROUTE_TIME, when this record was written. Its passes so far, from the route log:
+Detailed routing (twelve threads, at most 16 passes) from the repaired global route ended with
+no violation after six passes in 1 h 39 min, at a peak of 37.6 GB (R12's tile: 30.9 GB):
 
 ==========  ===========  ===============
 Pass        Violations   Minutes
 ==========  ===========  ===============
 0           31,474       25
-1           4,932        32
+1           4,932        33
 2           3,657        25
+3           146          14
+4           5            2
+5           0            0.4
 ==========  ===========  ===============
 
-Its peak memory was 37.6 GB in the log's last report, against 30.9 GB for R12's tile. No routed
-database of R25 exists yet, so no sign-off was run.
+The final stage (fill, then extraction with the platform's rules and a report at SS) reads
+``clk_core`` at -10.4 ps and TNS -0.5 ns, against -268.8 ps at global route: the extracted clock
+network delay is about 200 to 240 ps where the estimates gave about 400 ps, and the loop's paths
+into ``u_inflight.count`` come in at -9.3 ps. The worst path is a scan input into its first flop
+with the 700 ps budget. The flow's extraction has not been compared with sign-off's on this
+database.
