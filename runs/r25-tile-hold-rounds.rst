@@ -122,5 +122,19 @@ The final stage (fill, then extraction with the platform's rules and a report at
 ``clk_core`` at -10.4 ps and TNS -0.5 ns, against -268.8 ps at global route: the extracted clock
 network delay is about 200 to 240 ps where the estimates gave about 400 ps, and the loop's paths
 into ``u_inflight.count`` come in at -9.3 ps. The worst path is a scan input into its first flop
-with the 700 ps budget. The flow's extraction has not been compared with sign-off's on this
-database.
+with the 700 ps budget. Sign-off's slack check alone (``signoff run --only slack -j 4``, 13 minutes) on this database
+reads much worse, from a SPEF of the same size as the flow's, which was not looked into:
+
+===============  =========================================================================
+Check            Result
+===============  =========================================================================
+setup, func, SS  -256.8 ps, ``mask[36]`` of lane 0's select into ``u_inflight.count``;
+                 2,699 of 21,214 endpoints, TNS -382.2 ns
+setup, func, TT  -70.0 ps, ``scan_in[0]`` into its first flop; 5 endpoints
+setup, func, FF  -36.9 ps, the same; 4 endpoints
+hold, SS and TT  -24.2 and -22.5 ps, ``scan_in[7]`` into its first flop; 3 endpoints, both modes
+hold, FF         -21.9 ps, the same; 7 endpoints, both modes
+===============  =========================================================================
+
+The other 21 of the check's 30 items pass, shift-mode setup among them. The rest of sign-off was
+not run on R25.

@@ -72,6 +72,7 @@ R25  spray_tile  f9176da      global route,     -269      -403      -63   0     
                               repaired
 R25  spray_tile  f9176da      detailed route,   -10.4     -0.5      -     -         0         16,644      129,325
                               extracted
+R25  spray_tile  19e9617      sign-off slack    -257      -382      -24   -         -         -           -
 R26  spray_top   3240354      clock tree        -49       -2.7      -21   -         -         6,678       43,807
 R26  spray_top   eaf6055      detailed place    +24.9     0         -     -         -         5,504       26,434
 R26  spray_top   eaf6055      clock tree        +0.2      0         -26   -         -         7,032       45,861
@@ -163,7 +164,8 @@ is the judged markers over the 504 windows that the deck ran.
 R25 is main's tile from R21's placement through the clock tree and global route with hold
 repaired in rounds (record "The tile's hold repair in rounds"); its hold figures are at the
 worst corner, with placement estimates after the tree and global-route parasitics after global
-routing, and its routed row is the flow's own extraction at SS, with the router's DRC count. R26 is the top with a load broadcast register for each tile row, against views of
+routing, its routed row is the flow's own extraction at SS, with the router's DRC count, and its last
+row is sign-off's slack check alone, setup at SS in func and hold at SS. R26 is the top with a load broadcast register for each tile row, against views of
 R25's clock stage (record "The top's load broadcast by row"); its 3240354 row has the copies
 level with their tile pins, and its clock-tree and global-route rows give ``clk_core``, with ``tm_clk`` at
 -15.1 ps (3240354), +75.4 ps and +84.0 ps.
