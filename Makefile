@@ -22,7 +22,7 @@ LIBRARY := flow/lib/config.tcl flow/lib/open.tcl flow/lib/reports.tcl
 SYNTH_FLOW := flow/lib/config.tcl flow/lib/synth.tcl flow/lib/clock_gate_map.v
 FLOORPLAN_FLOW := $(LIBRARY) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl flow/lib/pins.tcl \
   flow/lib/check_mode.tcl
-PLACE_FLOW := $(LIBRARY) flow/lib/place.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/lib/layout_image.py
+PLACE_FLOW := $(LIBRARY) flow/lib/place.tcl flow/lib/place_repair.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/lib/layout_image.py
 VIEWS_FLOW := $(LIBRARY) flow/lib/views.tcl
 CTS_FLOW := $(LIBRARY) flow/lib/cts.tcl flow/lib/hold.tcl flow/lib/pdn.tcl
 GRT_FLOW := $(LIBRARY) flow/lib/grt.tcl flow/lib/hold.tcl flow/lib/pdn.tcl
@@ -95,6 +95,7 @@ $(TILE)/3_place.stamp: $(PLACE_FLOW) flow/spray_tile/setup.tcl \
 
 $(TILE)/3_place.odb: $(TILE)/3_place.stamp
 	LEVEL=spray_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TILE)/logs/3_place.log
+	LEVEL=spray_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/lib/place_repair.tcl 2>&1 | tee $(TILE)/logs/3_place.repair.log
 	$(PYTHON_EXE) flow/lib/layout_image.py $(TILE)/3_place.def $(TILE)/3_place.png
 
 # The views come from the routed tile. A run may write them from the clock-tree stage with
@@ -138,6 +139,7 @@ $(TOP)/3_place.stamp: $(PLACE_FLOW) flow/spray_top/setup.tcl \
 
 $(TOP)/3_place.odb: $(TOP)/3_place.stamp
 	LEVEL=spray_top BUILD_DIR=$(TOP) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
+	LEVEL=spray_top BUILD_DIR=$(TOP) $(OPENROAD) flow/lib/place_repair.tcl 2>&1 | tee $(TOP)/logs/3_place.repair.log
 	$(PYTHON_EXE) flow/lib/layout_image.py $(TOP)/3_place.def $(TOP)/3_place.png $(VIEWS)/spray_tile.lef
 
 # clock tree, routing, fill and GDS, alike at both levels: $(1) level, $(2) build folder,
