@@ -89,13 +89,27 @@ $(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.stamp
 	LEVEL=spray_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/lib/floorplan.tcl 2>&1 | tee $(TILE)/logs/2_floorplan.log
 	LEVEL=spray_tile BUILD_DIR=$(TILE) MODE=shift $(OPENROAD) flow/lib/check_mode.tcl 2>&1 | tee $(TILE)/logs/2_floorplan.shift.log
 
+# The repair over every endpoint after placement: $(1) level, $(2) build folder. Its run time
+# varies from run to run (R28: 648 s on the tile), so it is stopped after 40 minutes, and the
+# placement then keeps the first repair, which its log and reports/3_place.repair_stopped.txt say.
+PLACE_REPAIR_SECONDS ?= 2400
+define place_repair
+	rm -f $(2)/reports/3_place.repair_stopped.txt; \
+	rc=0; LEVEL=$(1) BUILD_DIR=$(2) timeout $(PLACE_REPAIR_SECONDS) $(OPENROAD) flow/lib/place_repair.tcl \
+	  > $(2)/logs/3_place.repair.log 2>&1 || rc=$$?; \
+	if [ $$rc = 124 ]; then \
+	  echo "place_repair: stopped after $(PLACE_REPAIR_SECONDS) s; the placement keeps the first repair" \
+	    | tee -a $(2)/logs/3_place.repair.log > $(2)/reports/3_place.repair_stopped.txt; \
+	elif [ $$rc != 0 ]; then tail -n 20 $(2)/logs/3_place.repair.log; exit $$rc; fi
+endef
+
 $(TILE)/3_place.stamp: $(PLACE_FLOW) flow/spray_tile/setup.tcl \
   constraints/spray_tile.func.sdc FORCE | $(TILE)/2_floorplan.odb
 	$(stamp)
 
 $(TILE)/3_place.odb: $(TILE)/3_place.stamp
 	LEVEL=spray_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TILE)/logs/3_place.log
-	LEVEL=spray_tile BUILD_DIR=$(TILE) $(OPENROAD) flow/lib/place_repair.tcl 2>&1 | tee $(TILE)/logs/3_place.repair.log
+	$(call place_repair,spray_tile,$(TILE))
 	$(PYTHON_EXE) flow/lib/layout_image.py $(TILE)/3_place.def $(TILE)/3_place.png
 
 # The views come from the routed tile. A run may write them from the clock-tree stage with
@@ -139,7 +153,7 @@ $(TOP)/3_place.stamp: $(PLACE_FLOW) flow/spray_top/setup.tcl \
 
 $(TOP)/3_place.odb: $(TOP)/3_place.stamp
 	LEVEL=spray_top BUILD_DIR=$(TOP) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
-	LEVEL=spray_top BUILD_DIR=$(TOP) $(OPENROAD) flow/lib/place_repair.tcl 2>&1 | tee $(TOP)/logs/3_place.repair.log
+	$(call place_repair,spray_top,$(TOP))
 	$(PYTHON_EXE) flow/lib/layout_image.py $(TOP)/3_place.def $(TOP)/3_place.png $(VIEWS)/spray_tile.lef
 
 # clock tree, routing, fill and GDS, alike at both levels: $(1) level, $(2) build folder,

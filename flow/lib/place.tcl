@@ -42,7 +42,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # electrical repair and, where the level asks for it, setup repair of the worst paths
+# The scan enable is held at 0 by the constraints, and the resizer leaves a constant net as it
+# is, so it is freed for the electrical repair, which buffers its 10,600 loads on the tile.
+# Left unbuffered, every flop that setup repair resizes changes the load of one net with
+# 10,600 pins, whose wire estimate is then made again; on such a placement the repair over
+# every endpoint once printed no pass in 30 minutes, with stack samples in that estimate.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 if {$place_repair_tns ne ""} {
   set limits {}
   if {[info exists place_repair_passes]} {
