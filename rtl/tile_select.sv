@@ -32,8 +32,6 @@ module tile_select
 
   logic                                 spray_next;
   logic                                 gated_clk;
-  logic                                 mask_enable;
-  logic                                 mask_clk;
   logic                                 config_flag;
   logic                                 unroutable_flag;
   logic [NUM_UPLINKS-1:0]               mask;
@@ -72,16 +70,12 @@ module tile_select
 
   // The mask is held at 0 unless the descriptor sprays, so that the search finds no winner
   // and the winner needs no gate of its own. It is cleared in the cycle after a spray.
-  assign mask_enable = lookup_valid || select_spray || !reset_n;
-
-  clock_gate u_mask_gate (
-    .clk         (clk_core),
-    .enable      (mask_enable),
-    .test_enable (scan_en),
-    .gated_clk   (mask_clk)
-  );
-
-  always_ff @(posedge mask_clk) begin
+  // The mask and the members launch the in-flight loop, whose counts and views run on the
+  // free clock, so they run on the free clock too: behind a gate of their own, their branch of
+  // the tree parted from the counts' at the clock port, and the loop lost that branch's later
+  // arrival and the derate on the whole latency. With no enable, the mask takes 0 in every
+  // cycle without a spray, which is what it held before.
+  always_ff @(posedge clk_core) begin
     mask <= spray_next && reset_n ? lookup_mask : '0;
   end
 
@@ -89,7 +83,7 @@ module tile_select
   // The load pins carry in L the loads that the load register holds in S. The spray and the
   // reset are left out to spare their fanout, because the search gives no winner and no
   // fallback flag outside the mask register, which they clear.
-  always_ff @(posedge mask_clk) begin
+  always_ff @(posedge clk_core) begin
     for (int uplink = 0; uplink < NUM_UPLINKS; uplink++) begin
       for (int limit = 0; limit < LOADS - 1; limit++) begin
         member[uplink*(LOADS-1) + limit] <= lookup_mask[uplink]
