@@ -90,17 +90,19 @@ $(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.stamp
 	LEVEL=spray_tile BUILD_DIR=$(TILE) MODE=shift $(OPENROAD) flow/lib/check_mode.tcl 2>&1 | tee $(TILE)/logs/2_floorplan.shift.log
 
 # The repair over every endpoint after placement: $(1) level, $(2) build folder. Its run time
-# varies from run to run (R28: 648 s on the tile), so it is stopped after 40 minutes, and the
-# placement then keeps the first repair, which its log and reports/3_place.repair_stopped.txt say.
-PLACE_REPAIR_SECONDS ?= 2400
+# varies from run to run (R28), so it is stopped after 30 minutes. If it is stopped or fails,
+# the placement keeps the first repair (the session writes only at its end), and its log's
+# tail and reports/3_place.repair_stopped.txt say so.
+PLACE_REPAIR_SECONDS ?= 1800
 define place_repair
 	rm -f $(2)/reports/3_place.repair_stopped.txt; \
 	rc=0; LEVEL=$(1) BUILD_DIR=$(2) timeout $(PLACE_REPAIR_SECONDS) $(OPENROAD) flow/lib/place_repair.tcl \
 	  > $(2)/logs/3_place.repair.log 2>&1 || rc=$$?; \
-	if [ $$rc = 124 ]; then \
-	  echo "place_repair: stopped after $(PLACE_REPAIR_SECONDS) s; the placement keeps the first repair" \
+	if [ $$rc != 0 ]; then \
+	  tail -n 20 $(2)/logs/3_place.repair.log; \
+	  echo "place_repair: stopped with exit status $$rc (124: after $(PLACE_REPAIR_SECONDS) s); the placement keeps the first repair" \
 	    | tee -a $(2)/logs/3_place.repair.log > $(2)/reports/3_place.repair_stopped.txt; \
-	elif [ $$rc != 0 ]; then tail -n 20 $(2)/logs/3_place.repair.log; exit $$rc; fi
+	fi
 endef
 
 $(TILE)/3_place.stamp: $(PLACE_FLOW) flow/spray_tile/setup.tcl \

@@ -1,10 +1,10 @@
 # Setup repair over every failing endpoint, in a session of its own on the placed level, where
-# the level asks for it with place_repair_all {TNS percentage, passes, iterations}. It runs after the
+# the level asks for it with place_repair_all {TNS percentage, passes}. It runs after the
 # placement session's repair of the worst paths and its legalization.
-# Its run time varies from run to run. Without an iteration limit, runs on two placements alike
-# took under four minutes and more than 18; with -max_iterations 2000 the tile's took 648 s and
-# reached -80.1 ps against -108.5 ps without (R28). The make rule stops it after 40 minutes.
-# -verbose prints every tenth iteration, so that a slow run shows its progress.
+# Its run time varies from run to run: on placements that read alike before it, runs took from
+# under four minutes to more than 18 (R28). -verbose prints every tenth iteration, so that a
+# slow run shows its progress, and the make rule stops the session after 30 minutes. The
+# resizer's -max_iterations is not used: at its limit the resizer aborted (R28).
 source flow/lib/open.tcl
 source flow/lib/reports.tcl
 source flow/lib/pdn.tcl
@@ -13,7 +13,7 @@ if {![info exists place_repair_all] || $place_repair_all eq ""} {
   puts "place_repair: not asked for by $level"
   exit 0
 }
-lassign $place_repair_all tns_percent passes iterations
+lassign $place_repair_all tns_percent passes
 # the placement session's figures, kept beside the final ones
 file copy -force $report_dir/3_place.summary.txt $report_dir/3_place.worst.summary.txt
 
@@ -29,8 +29,7 @@ estimate_parasitics -placement
 set clock_gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
 set_dont_touch $clock_gates
 set start [clock seconds]
-repair_timing -setup -repair_tns $tns_percent -max_passes $passes -max_iterations $iterations \
-  -skip_last_gasp -verbose
+repair_timing -setup -repair_tns $tns_percent -max_passes $passes -skip_last_gasp -verbose
 puts "place_repair: [expr {[clock seconds] - $start}] s"
 unset_dont_touch $clock_gates
 

@@ -48,9 +48,9 @@ set place_timing_driven 0
 set place_repair_tns 0
 set place_repair_passes 1000
 # Then, in a session of its own on the placed tile, every failing endpoint for up to 2,000
-# passes and 2,000 iterations, since the 64 uplinks fail alike and the first repair leaves the
-# other 63 uplinks' drivers as synthesized (R27, R28).
-set place_repair_all {100 2000 2000}
+# passes, since the 64 uplinks fail alike and the first repair leaves the other 63 uplinks'
+# drivers as synthesized (R27, R28).
+set place_repair_all {100 2000}
 
 # views for the top
 set view_source 6_final
