@@ -50,7 +50,6 @@ module tile_lookup
   logic [NUM_UPLINKS-1:0]           read_mask [2];
   logic [THRESHOLD_WIDTH-1:0]       read_threshold [2];
   logic [1:0]                       empty_mask;
-  logic [1:0]                       lane_clk;
   logic [THRESHOLD_WIDTH-1:0]       next_threshold [2];
   logic                             next_bypass;
 
@@ -161,7 +160,6 @@ module tile_lookup
       bypass_data <= head_bypass;
     end
 
-    assign lane_clk[lane] = gated_clk;
     assign next_threshold[lane] = head_threshold;
     assign desc[lane] = data;
     assign group[lane] = data[GROUP_LSB +: GROUP_WIDTH];
@@ -197,15 +195,20 @@ module tile_lookup
   // lane 1's bypass resolved beside each copy to keep the flag's fanout off the compares.
   // Keep holds the copies apart, and holds the L registers apart from them too, because the
   // copies are placed beside the compares and far from the mask select and the payload.
+  // The copies run on the free clock, as the in-flight loop that reads them does: behind the
+  // lanes' gates their branch of the tree arrived some 50 ps after the loop's registers. They
+  // load in every cycle, and a copy is read only in the cycle after a pop (valid follows pop),
+  // when it holds what the gated register would hold; in other cycles the mask is 0 and the
+  // search takes no winner, whatever the eligibility.
   for (genvar copy = 0; copy < COPIES; copy++) begin : thresholds
     (* keep *) logic [2*THRESHOLD_WIDTH-1:0] first;
     (* keep *) logic [THRESHOLD_WIDTH:0]     second;
 
-    always_ff @(posedge lane_clk[0]) begin
+    always_ff @(posedge clk_core) begin
       first <= {head[0][THRESHOLD_LSB +: THRESHOLD_WIDTH], next_threshold[0]};
     end
 
-    always_ff @(posedge lane_clk[1]) begin
+    always_ff @(posedge clk_core) begin
       second <= {next_bypass, next_threshold[1]};
     end
 
