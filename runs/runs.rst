@@ -81,6 +81,23 @@ R26  spray_top   ff8b0de      global route,     -18.2     -2.3      -88   0     
 R27  spray_tile  ae00193      detailed place,   -111      -133      -     -         -         -           -
                  (scratch)    repair of every
                               endpoint
+R28  spray_tile  aed5843      detailed place,   -108.5    -128      -     -         -         15,534      118,131
+                              repair of every
+                              endpoint
+R28  spray_tile  aed5843      clock tree,       -182.2    -238      -32   -         -         16,363      125,488
+                              hold rounds
+R28  spray_tile  aed5843      global route,     -210.6    -293      -27   0         -         16,396      125,770
+                              repaired
+R28  spray_tile  mask on      detailed place,   -84.7     -78       -     -         -         15,600      118,221
+                 free clock   repair of every
+                              endpoint
+R28  spray_tile  mask on      clock tree,       -133.9    -138      -25   -         -         16,195      123,377
+                 free clock   hold rounds
+R28  spray_tile  mask on      global route,     -235.9    -186      -25   0         -         16,243      123,728
+                 free clock   repaired
+R28  spray_tile  bdd9b64      detailed place,   -75.0     -67       -     -         -         15,607      118,233
+                              repair of every
+                              endpoint
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -177,3 +194,12 @@ R27 is setup repair over every failing endpoint, in a scratch session on the til
 ``make tile-place`` placed at ae00193 (record "The tile's setup repair at every failing
 endpoint"). The flow with that repair and the loop's mask registers on the free clock (832c3c1)
 was stopped in its first repair passes and withdrawn.
+
+R28 is the tile rebuilt on a new machine (record "The tile's setup repair at every endpoint, and
+loop registers on the free clock"). Its aed5843 rows have the repair over every endpoint in a
+session of its own; its "mask on free clock" rows are aed5843 with the loop's mask and member
+registers on the free clock and the scan enable buffered before repair (the RTL of 8f82feb, a
+flow between aed5843 and a021869); its bdd9b64 row adds the lookup's threshold copies on the
+free clock and is the flow of that commit, which the CI-equivalent run on a clean clone placed
+identically (40 min 45 s, passed). Hold figures are at the worst corner with placement
+estimates after the tree and global-route parasitics after global routing.

@@ -14,15 +14,13 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 *`spray_tile` routed with the reworked loop (run R25, f9176da): RVT cells in blue (the flops
 along the descriptor edge, west, and the scan flops), LVT in green, SLVT in red. The routed top (R18), with the tiles in grey, is in
 `runs/spray_top_route.png`, and the top placed with a load broadcast register per tile row
-(R26, eaf6055) in `runs/spray_top_place.png`.*
+(R26, eaf6055) in `runs/spray_top_place.png`; the tile placed at bdd9b64 (R28) is in `runs/spray_tile_place_r28.png`.*
 
 **The design is not signed off.** Both levels have GDS, from R12's tile and R18's top. R12's
 tile has the RTL from before the loop's rework: it is routed with no detailed-routing violation
 and misses the 840 ps clock by 838 ps at sign-off's slow corner, in its in-flight loop. The
-reworked loop places at -180.6 ps (R21). With hold repaired in rounds, its clock stage now ends
-in 25 minutes at -242.7 ps, and global-route repair at -268.8 ps (R25); the tree clocks the mask
-registers' gated branch 37 ps after the rest, and the two branches part at the clock port, so
-the loop's worst paths lose that skew and the derate on the whole latency. Its detailed route (R25) ends with no violation after six passes in 1 h 39 min; sign-off's slack check alone reads setup -256.8 ps at SS (TNS -382 ns, the loop), -70.0 ps at TT and hold -24.2 ps (three scan inputs), while the flow's own final report reads -10.4 ps, which was not explained. The rest of sign-off was not run on it, so R12's tile stays the tile of record. Setup repair over every failing endpoint, not only the worst, places the tile at -110.8 ps, TNS -132.8 ns, in a scratch run on the committed placement (R27, ae00193); the flow with that repair from the unrepaired placement and the loop's mask registers on the free clock (832c3c1) was stopped slow in its first repair passes and withdrawn, so neither is in the flow yet. The top
+reworked loop places at -180.6 ps (R21). With hold repaired in rounds, its clock stage ends
+in 25 minutes at -242.7 ps, and global-route repair at -268.8 ps (R25). Its detailed route (R25) ends with no violation after six passes in 1 h 39 min; sign-off's slack check alone reads setup -256.8 ps at SS (TNS -382 ns, the loop), -70.0 ps at TT and hold -24.2 ps (three scan inputs), while the flow's own final report reads -10.4 ps, which was not explained. The rest of sign-off was not run on it, so R12's tile stays the tile of record. Since then (R28) the flow repairs setup at every failing endpoint in a session of its own after placement, and the loop's mask and member registers and the lookup's threshold copies run on the free clock, since behind their clock gates they launched 50 to 70 ps after the loop's registers: the tile now places at -75.0 ps, TNS -67.2 ns (bdd9b64), and with the mask change alone reads -133.9 ps after its clock tree against -182.2 ps without, and -235.9 ps after global-route repair, where a gated PSN register of the stamp into `tmd_desc` leads and the stage repairs no setup. The repair's run time varies from run to run (21 minutes on the tile at bdd9b64), so the make rule stops it after 30 minutes and keeps the first repair's placement. The top
 is routed only against R12's tile (R18), where sign-off reads setup -153.5 ps and hold -46.4 ps at
 SS, 92 pins over the slew limit from one shared tie net and 34 router spacing markers; its DRC
 fails four V1 and M1 rules where the top's cell rails cross the tiles (R24; the floorplan now
@@ -36,9 +34,8 @@ the tiles' ready inputs; it has not been routed in detail again. The open items 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup at SS, tile, at placement | WNS -42 ps or better | -180.6 ps, TNS -250 ns with scan flops sized up to SDFHx4 (search winner into the counts); -193.1 ps, TNS -278 ns on main before that, with setup repair of the worst endpoint; -155.1 ps, TNS -222 ns for the same RTL with six chains and the flow before its scan and tie-cell changes; -998 ps before the loop's rework | R21, a5ad1aa; R20, CI run on 6b415ca; R19, 58fcb83; R12, c097f67 |
-| `clk_core` setup at SS, tile, at placement, setup repair over every failing endpoint | WNS -42 ps or better | -110.8 ps, TNS -132.8 ns (scratch session on the committed flow's placement); the flow with this repair and the mask registers on the free clock stopped slow in repair and withdrawn | R27, ae00193 |
-| `clk_core` setup and hold, tile, after the clock tree and global-route repair | - | reworked loop: -242.7 ps, TNS -368.6 ns after the tree, with hold repaired in rounds to three chain heads (-31.6 ps); -268.8 ps, TNS -403.2 ns after global-route repair, hold -63.0 ps on the chain heads with global-route parasitics | R25, c5c324b and f9176da |
+| `clk_core` setup at SS, tile, at placement | WNS -42 ps or better | -75.0 ps, TNS -67.2 ns, SLVT 5.0%, with setup repair at every failing endpoint and the loop's mask, member and threshold registers on the free clock (a member register through the search into an eligibility replica); -108.5 ps, TNS -127.9 ns with the repair alone (R28, aed5843); -180.6 ps with repair of the worst endpoint only (R21, a5ad1aa); -998 ps before the loop's rework | R28, bdd9b64 (and the CI-equivalent run of it) |
+| `clk_core` setup and hold, tile, after the clock tree and global-route repair | - | mask and member registers on the free clock: -133.9 ps, TNS -137.8 ns after the tree (a scan input to its chain head; -130.7 ps between registers, from the gated threshold copies), hold -24.5 ps; -235.9 ps, TNS -186.1 ns after global-route repair (R28, between aed5843 and a021869). aed5843: -182.2 ps and -210.6 ps (R28). Before: reworked loop: -242.7 ps, TNS -368.6 ns after the tree, with hold repaired in rounds to three chain heads (-31.6 ps); -268.8 ps, TNS -403.2 ns after global-route repair, hold -63.0 ps on the chain heads with global-route parasitics | R25, c5c324b and f9176da |
 | `clk_core` setup and hold at SS, tile, after global-route repair, before the loop's rework | - | -783 ps, TNS -1,489 ns, 2,354 endpoints; hold -30.6 ps (scan inputs) | R12, c097f67 |
 | `clk_core` setup, tile, routed, reworked loop | not negative at SS, TT and FF | sign-off slack check alone: setup -256.8 ps (SS, TNS -382.2 ns over 2,699 endpoints, the loop), -70.0 ps (TT) and -36.9 ps (FF) on scan inputs; hold -24.2 ps (SS) on three scan inputs, both modes. The flow's own final report reads -10.4 ps at SS, not explained | R25, sign-off --only slack at 19e9617 |
 | `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | setup -838 ps (SS), -397 ps (TT), -168 ps (FF), TNS -1,566 ns at SS; hold -47 ps (scan inputs to their first flops) | R12 sign-off, ebe895a |
@@ -55,7 +52,7 @@ the tiles' ready inputs; it has not been routed in detail again. The open items 
 | top cells of its own (planned) | about 14,000 | 8,396 after synthesis | R02, 9fd057c |
 | `NUM_GROUPS` | 8 to 24, nearest 26,000 cells | 8 | R01 |
 | tile utilization | 56% after routing | 53.9% at placement, 56.8% after global-route repair | R12, c097f67 |
-| SLVT share | at most 32% of cells | 8.24% over the routed block, eight R12 tiles and the R18 top (own check); 1.8% at placement with the reworked loop | own check on the R18 and R12 databases, f8d9afd; R19, 58fcb83 |
+| SLVT share | at most 32% of cells | 8.24% over the routed block, eight R12 tiles and the R18 top (own check); 5.0% of the tile's cells at placement (R28, bdd9b64) | own check on the R18 and R12 databases, f8d9afd; R19, 58fcb83 |
 | RTL line and branch coverage | 90% | 99.3% lines, 99.1% branches (tile); 99.4% and 99.1% (top) | sign-off coverage on the merged RTL, 39f64c9; the top again at e3edc11 |
 | mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 100% and 90% (top); the loop compare's survivor is caught by the threshold edges of `test=credits`, and the three left are reset and link-state terms that no port shows (record "Testbench, mutants and coverage") | sign-off mutants, e3edc11 |
 | `clk_core` skew, flat | at most 100 ps | 216.5 ps at SS in func over 57,732 registers, from `row_quadrant_q[5]` (earliest) to a register of tile 4 (latest); FF not run | R18, own check (`make check-skew`, SS only) at 6d32cde |
