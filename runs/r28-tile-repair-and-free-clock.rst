@@ -127,5 +127,15 @@ and replica flops of the uplink adds 65 ps and 197 ps of slew, so the flop's set
 the copies of an uplink's eligibility sit beside their readers, far from each other.
 
 ``runs/spray_tile_place_r28.png`` is this placement (RVT blue, LVT green, SLVT red), drawn by
-``flow/lib/layout_image.py``; most SLVT cells lie in the east half. The clock tree on this
-placement was still running when this record was written.
+``flow/lib/layout_image.py``; most SLVT cells lie in the east half.
+
+After the clock tree (the flow of bdd9b64, ``make tile-cts``) the tile reads -120.2 ps, TNS
+-125.8 ns, hold -39.8 ps (``scan_in[7]`` into its chain head), 123,393 cells, 16,198.2 um2,
+SLVT 5.0%, utilization 51.6%. The worst path is the placement's, from
+``lanes[1].u_select.member[465]`` into ``u_inflight.count``, now on the free clock: the tree still
+clocks the member register at 421.1 ps and the count at 352.0 ps. The tree's latencies over all
+sinks, read straight after it was built, spread from 207.6 to 433.0 ps (225 ps; aed5843's tree:
+178.0 to 427.7 ps), so the skew between the loop's own registers, not only the gated branches,
+is what the loop loses after the tree. The tree is built with ``-sink_clustering_enable
+-balance_levels`` and its M5 wire estimate (``flow/spray_tile/clock.tcl``); why it balances so
+loosely was not looked into.

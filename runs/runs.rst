@@ -98,6 +98,8 @@ R28  spray_tile  mask on      global route,     -235.9    -186      -25   0     
 R28  spray_tile  bdd9b64      detailed place,   -75.0     -67       -     -         -         15,607      118,233
                               repair of every
                               endpoint
+R28  spray_tile  bdd9b64      clock tree,       -120.2    -126      -40   -         -         16,198      123,393
+                              hold rounds
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,

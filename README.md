@@ -20,7 +20,7 @@ along the descriptor edge, west, and the scan flops), LVT in green, SLVT in red.
 tile has the RTL from before the loop's rework: it is routed with no detailed-routing violation
 and misses the 840 ps clock by 838 ps at sign-off's slow corner, in its in-flight loop. The
 reworked loop places at -180.6 ps (R21). With hold repaired in rounds, its clock stage ends
-in 25 minutes at -242.7 ps, and global-route repair at -268.8 ps (R25). Its detailed route (R25) ends with no violation after six passes in 1 h 39 min; sign-off's slack check alone reads setup -256.8 ps at SS (TNS -382 ns, the loop), -70.0 ps at TT and hold -24.2 ps (three scan inputs), while the flow's own final report reads -10.4 ps, which was not explained. The rest of sign-off was not run on it, so R12's tile stays the tile of record. Since then (R28) the flow repairs setup at every failing endpoint in a session of its own after placement, and the loop's mask and member registers and the lookup's threshold copies run on the free clock, since behind their clock gates they launched 50 to 70 ps after the loop's registers: the tile now places at -75.0 ps, TNS -67.2 ns (bdd9b64), and with the mask change alone reads -133.9 ps after its clock tree against -182.2 ps without, and -235.9 ps after global-route repair, where a gated PSN register of the stamp into `tmd_desc` leads and the stage repairs no setup. The repair's run time varies from run to run (21 minutes on the tile at bdd9b64), so the make rule stops it after 30 minutes and keeps the first repair's placement. The top
+in 25 minutes at -242.7 ps, and global-route repair at -268.8 ps (R25). Its detailed route (R25) ends with no violation after six passes in 1 h 39 min; sign-off's slack check alone reads setup -256.8 ps at SS (TNS -382 ns, the loop), -70.0 ps at TT and hold -24.2 ps (three scan inputs), while the flow's own final report reads -10.4 ps, which was not explained. The rest of sign-off was not run on it, so R12's tile stays the tile of record. Since then (R28) the flow repairs setup at every failing endpoint in a session of its own after placement, and the loop's mask and member registers and the lookup's threshold copies run on the free clock, since behind their clock gates they launched 50 to 70 ps after the loop's registers: the tile now places at -75.0 ps, TNS -67.2 ns and reads -120.2 ps, TNS -125.8 ns after its clock tree (bdd9b64), against -182.2 ps after the tree without the register changes; the tree's latencies spread over 225 ps, so the loop's registers are still clocked about 70 ps apart. With the mask change alone, global-route repair ends at -235.9 ps, where a gated PSN register of the stamp into `tmd_desc` leads and the stage repairs no setup. The repair's run time varies from run to run (21 minutes on the tile at bdd9b64), so the make rule stops it after 30 minutes and keeps the first repair's placement. The top
 is routed only against R12's tile (R18), where sign-off reads setup -153.5 ps and hold -46.4 ps at
 SS, 92 pins over the slew limit from one shared tie net and 34 router spacing markers; its DRC
 fails four V1 and M1 rules where the top's cell rails cross the tiles (R24; the floorplan now
@@ -35,7 +35,7 @@ the tiles' ready inputs; it has not been routed in detail again. The open items 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | `clk_core` setup at SS, tile, at placement | WNS -42 ps or better | -75.0 ps, TNS -67.2 ns, SLVT 5.0%, with setup repair at every failing endpoint and the loop's mask, member and threshold registers on the free clock (a member register through the search into an eligibility replica); -108.5 ps, TNS -127.9 ns with the repair alone (R28, aed5843); -180.6 ps with repair of the worst endpoint only (R21, a5ad1aa); -998 ps before the loop's rework | R28, bdd9b64 (and the CI-equivalent run of it) |
-| `clk_core` setup and hold, tile, after the clock tree and global-route repair | - | mask and member registers on the free clock: -133.9 ps, TNS -137.8 ns after the tree (a scan input to its chain head; -130.7 ps between registers, from the gated threshold copies), hold -24.5 ps; -235.9 ps, TNS -186.1 ns after global-route repair (R28, between aed5843 and a021869). aed5843: -182.2 ps and -210.6 ps (R28). Before: reworked loop: -242.7 ps, TNS -368.6 ns after the tree, with hold repaired in rounds to three chain heads (-31.6 ps); -268.8 ps, TNS -403.2 ns after global-route repair, hold -63.0 ps on the chain heads with global-route parasitics | R25, c5c324b and f9176da |
+| `clk_core` setup and hold, tile, after the clock tree and global-route repair | - | bdd9b64: -120.2 ps, TNS -125.8 ns after the tree, hold -39.8 ps at a chain head, SLVT 5.0% (R28). Mask and member registers alone on the free clock: -133.9 ps, TNS -137.8 ns after the tree (a scan input to its chain head; -130.7 ps between registers, from the gated threshold copies), hold -24.5 ps; -235.9 ps, TNS -186.1 ns after global-route repair (R28, between aed5843 and a021869). aed5843: -182.2 ps and -210.6 ps (R28). Before: reworked loop: -242.7 ps, TNS -368.6 ns after the tree, with hold repaired in rounds to three chain heads (-31.6 ps); -268.8 ps, TNS -403.2 ns after global-route repair, hold -63.0 ps on the chain heads with global-route parasitics | R25, c5c324b and f9176da |
 | `clk_core` setup and hold at SS, tile, after global-route repair, before the loop's rework | - | -783 ps, TNS -1,489 ns, 2,354 endpoints; hold -30.6 ps (scan inputs) | R12, c097f67 |
 | `clk_core` setup, tile, routed, reworked loop | not negative at SS, TT and FF | sign-off slack check alone: setup -256.8 ps (SS, TNS -382.2 ns over 2,699 endpoints, the loop), -70.0 ps (TT) and -36.9 ps (FF) on scan inputs; hold -24.2 ps (SS) on three scan inputs, both modes. The flow's own final report reads -10.4 ps at SS, not explained | R25, sign-off --only slack at 19e9617 |
 | `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | setup -838 ps (SS), -397 ps (TT), -168 ps (FF), TNS -1,566 ns at SS; hold -47 ps (scan inputs to their first flops) | R12 sign-off, ebe895a |
