@@ -137,5 +137,16 @@ clocks the member register at 421.1 ps and the count at 352.0 ps. The tree's lat
 sinks, read straight after it was built, spread from 207.6 to 433.0 ps (225 ps; aed5843's tree:
 178.0 to 427.7 ps), so the skew between the loop's own registers, not only the gated branches,
 is what the loop loses after the tree. The tree is built with ``-sink_clustering_enable
--balance_levels`` and its M5 wire estimate (``flow/spray_tile/clock.tcl``); why it balances so
-loosely was not looked into.
+-balance_levels`` and its M5 wire estimate (``flow/spray_tile/clock.tcl``).
+
+A scratch session on that tree (``report_checks -format full_clock_expanded``, SS, the same
+constraints) shows where the worst path's 69 ps come from. The clock port reaches 94.1 ps at
+the launch and 83.8 ps at the capture, through the input's driving cell. Both branches then
+share only the root's two ``BUFx12`` and part at the tree's first level, with six more levels
+each (about 40 ps a level on the launch side with the late derate, about 30 ps on the capture
+side with the early one), so reconvergence pessimism removal gives back only 19.6 ps. The
+mean clock arrivals of the loop's register groups are close (select 415.2 ps, counts 412.1 ps,
+views and replicas 416.2 ps over 2,574, 1,280 and 512 registers), and the gap on each path is
+mostly the derate on some 300 ps of unshared tree plus the spread within each group (the
+counts from 396.5 to 427.0 ps). A shallower tree, or the loop's registers under fewer shared
+branches, would cut it; neither was tried.
