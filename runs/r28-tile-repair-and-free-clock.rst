@@ -150,3 +150,7 @@ views and replicas 416.2 ps over 2,574, 1,280 and 512 registers), and the gap on
 mostly the derate on some 300 ps of unshared tree plus the spread within each group (the
 counts from 396.5 to 427.0 ps). A shallower tree, or the loop's registers under fewer shared
 branches, would cut it; neither was tried.
+
+Global route at bdd9b64, before the stage's slew and hold repair, reads -152.0 ps, TNS
+-170.0 ns, hold -40.6 ps, with the worst path from the stamp's ``winner_data`` register into
+``tmd_desc``; the repaired figures were not ready when this record was written.

@@ -100,6 +100,8 @@ R28  spray_tile  bdd9b64      detailed place,   -75.0     -67       -     -     
                               endpoint
 R28  spray_tile  bdd9b64      clock tree,       -120.2    -126      -40   -         -         16,198      123,393
                               hold rounds
+R28  spray_tile  bdd9b64      global route,     -152.0    -170      -41   0         -         -           -
+                              before repair
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
