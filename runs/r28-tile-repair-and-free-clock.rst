@@ -153,4 +153,7 @@ branches, would cut it; neither was tried.
 
 Global route at bdd9b64, before the stage's slew and hold repair, reads -152.0 ps, TNS
 -170.0 ns, hold -40.6 ps, with the worst path from the stamp's ``winner_data`` register into
-``tmd_desc``; the repaired figures were not ready when this record was written.
+``tmd_desc``. After the stage's repair it reads -151.1 ps, TNS -167.6 ns, hold -40.8 ps (a chain
+head), 123,699 cells, 16,241.1 um2, utilization 51.8%, SLVT 5.0%, with the loop leading again
+(``lanes[1].u_select.member[524]`` into ``u_inflight.count``), against -210.6 ps for aed5843 and
+-235.9 ps with the mask change alone.

@@ -102,6 +102,8 @@ R28  spray_tile  bdd9b64      clock tree,       -120.2    -126      -40   -     
                               hold rounds
 R28  spray_tile  bdd9b64      global route,     -152.0    -170      -41   0         -         -           -
                               before repair
+R28  spray_tile  bdd9b64      global route,     -151.1    -168      -41   0         -         16,241      123,699
+                              repaired
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
