@@ -13,7 +13,11 @@ set_routing_layers -signal $lowest_signal_layer-$max_routing_layer -clock $lowes
 # port buffers, then global placement
 buffer_ports
 if {$place_timing_driven} {
-  global_placement -timing_driven -density $place_density
+  set timing_driven_args {}
+  if {[info exists place_timing_driven_args]} {
+    set timing_driven_args $place_timing_driven_args
+  }
+  global_placement -timing_driven {*}$timing_driven_args -density $place_density
 } else {
   global_placement -density $place_density
 }

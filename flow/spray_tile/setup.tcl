@@ -27,6 +27,12 @@ set clocks {clk_core}
 set scan_enable_port scan_en
 set power_grid block_grid
 
+# Scan flops in LVT: the loop's registers start and end every failing path, and the RVT scan
+# flop's clock-to-output (94 ps at SS) and setup time (34 ps, 73 ps behind a slow wire) take a
+# sixth of the period. With LVT flops the placed tile of R28 read -60.7 ps in place of -75.0 ps
+# before any new repair (R29).
+set scan_master SDFHx1_ASAP7_75t_L
+
 # routing layers
 # M1 carries the rails, and signals route from M2 up to the level's top layer
 set lowest_signal_layer M2
@@ -40,9 +46,13 @@ set scan_chains {clk_core {
 }}
 set place_density 0.62
 set place_max_displacement {500 100}
-# The timing-driven mode of global placement resizes and buffers on every pass, which
-# took half an hour and a sixth more area on the tile.
-set place_timing_driven 0
+# Timing-driven global placement, with its resizing kept virtual: the placer weights the nets
+# of the failing paths and the netlist stays as synthesized. Kept, the resizing on every pass
+# had taken half an hour and a sixth more area on the tile (R03). With LVT scan flops (R29),
+# the first repair then read -112.7 ps in place of -135.1 ps, and after the repair over every
+# endpoint the worst path between registers read -18.6 ps in place of -60.6 ps.
+set place_timing_driven 1
+set place_timing_driven_args {-keep_resize_below_overflow 0}
 # Setup repair at placement works on the worst endpoint for at most 1,000 passes, which took
 # about six minutes on the tile.
 set place_repair_tns 0
