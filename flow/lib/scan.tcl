@@ -217,6 +217,35 @@ proc buffer_enable_port {name} {
   puts "scan enable $name: buffer for [llength $loads] loads"
 }
 
+# The index in a list of {inst x y} of the flop nearest a port's pin, leaving out
+# synchronizers' first stages, on which no chain may end
+proc nearest_flop {flops port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan port $port not found"
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set index 0
+  foreach flop $flops {
+    lassign $flop inst x y
+    if {![string match {*reset_sync*stage1*} [$inst getName]]} {
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no flop for scan port $port"
+  }
+  return $best
+}
+
 # Chains of one clock domain, cut into stripes from west to east. Each chain runs from
 # north to south through its stripe in a serpentine of 10 um rows, so that it starts
 # near the scan inputs on the north, ends near the scan outputs on the south, and each
@@ -238,31 +267,18 @@ proc stitch_chains {domain chains} {
 
   # Each chain ends at the free flop of its domain nearest its scan output, so that the path
   # to the pin is short. The top's own registers lie mostly in the north band, and a stripe
-  # that ended there drove its output pin across the die.
+  # that ended there drove its output pin across the die. Likewise each chain starts at the
+  # free flop nearest its scan input: a stripe's northmost row may lie far from the pin, and
+  # the 700 ps input budget then left a long wire into the chain's first flop (R28, R29).
   set ends [dict create]
+  set heads [dict create]
   foreach chain $chains {
-    set scan_out [lindex $chain 1]
-    set bterm [$block findBTerm $scan_out]
-    if {$bterm eq "NULL"} {
-      error "scan port $scan_out not found"
-    }
-    set box [$bterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best -1
-    set index 0
-    foreach flop $flops {
-      lassign $flop inst x y
-      if {![string match {*reset_sync*stage1*} [$inst getName]]} {
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best < 0 || $distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-      }
-      incr index
-    }
+    lassign $chain scan_in scan_out
+    set best [nearest_flop $flops $scan_out]
     dict set ends $scan_out [lindex $flops $best 0]
+    set flops [lreplace $flops $best $best]
+    set best [nearest_flop $flops $scan_in]
+    dict set heads $scan_in [lindex $flops $best 0]
     set flops [lreplace $flops $best $best]
   }
 
@@ -283,8 +299,8 @@ proc stitch_chains {domain chains} {
       lappend ordered [list $inst [expr {$row % 2 ? -$x : $x}] $row]
     }
     set ordered [lsort -integer -index 2 [lsort -integer -index 1 $ordered]]
-    set insts [lmap flop $ordered {lindex $flop 0}]
-    lappend insts [dict get $ends $scan_out]
+    set insts [list [dict get $heads $scan_in] {*}[lmap flop $ordered {lindex $flop 0}] \
+      [dict get $ends $scan_out]]
 
     set previous [port_net $scan_in]
     foreach inst $insts {
