@@ -104,6 +104,21 @@ R28  spray_tile  bdd9b64      global route,     -152.0    -170      -41   0     
                               before repair
 R28  spray_tile  bdd9b64      global route,     -151.1    -168      -41   0         -         16,241      123,699
                               repaired
+R29  spray_tile  LVT flops    detailed place,   -69.2     -54       -     -         -         15,572      118,137
+                 (A)          repair of every
+                              endpoint
+R29  spray_tile  LVT flops,   detailed place,   -69.5     -1.3      -     -         -         15,617      118,328
+                 timing-      repair of every
+                 driven (B)   endpoint
+R29  spray_tile  b131c18      detailed place,   -1.9      -0.012    -     -         -         15,610      118,264
+                 (D)          repair of every
+                              endpoint
+R29  spray_tile  940c5cf (D)  clock tree,       -55.2     -22       -27   -         -         16,313      124,890
+                              hold rounds
+R29  spray_tile  940c5cf (D)  global route,     -74.9     -58       -29   0         -         -           -
+                              before repair
+R29  spray_tile  940c5cf (D)  global route,     -74.7     -63       -29   0         -         16,346      125,103
+                              repaired
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -209,3 +224,13 @@ flow between aed5843 and a021869); its bdd9b64 row adds the lookup's threshold c
 free clock and is the flow of that commit, which the CI-equivalent run on a clean clone placed
 identically (40 min 45 s, passed). Hold figures are at the worst corner with placement
 estimates after the tree and global-route parasitics after global routing.
+
+R29 changed the tile's flow on bdd9b64's RTL (record "The tile with LVT scan flops and
+timing-driven placement"): A is LVT scan flops alone, B adds timing-driven global placement, and
+D (the flows of b131c18 and 940c5cf) adds chain heads beside the scan inputs and the SLVT clock
+tree. A's and B's worst paths are scan inputs into far chain heads; their worst paths between
+registers read -60.6 ps and -18.6 ps. The CI-equivalent run on a clean clone of 940c5cf placed the
+tile identically (-1.9 ps, TNS -12.3 ps, 118,264 cells; its repair took 1,062 s) and passed in
+48 min 39 s. Hold figures are at the worst corner, as in R28;
+global routing ended without an overflow error.
+

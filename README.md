@@ -34,8 +34,8 @@ the tiles' ready inputs; it has not been routed in detail again. The open items 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup at SS, tile, at placement | WNS -42 ps or better | -75.0 ps, TNS -67.2 ns, SLVT 5.0%, with setup repair at every failing endpoint and the loop's mask, member and threshold registers on the free clock (a member register through the search into an eligibility replica); -108.5 ps, TNS -127.9 ns with the repair alone (R28, aed5843); -180.6 ps with repair of the worst endpoint only (R21, a5ad1aa); -998 ps before the loop's rework | R28, bdd9b64 (and the CI-equivalent run of it) |
-| `clk_core` setup and hold, tile, after the clock tree and global-route repair | - | bdd9b64: -120.2 ps, TNS -125.8 ns after the tree, hold -39.8 ps at a chain head, SLVT 5.0%; -152.0 ps, TNS -170.0 ns at global route and -151.1 ps, TNS -167.6 ns, hold -40.8 ps after its repair (R28). Mask and member registers alone on the free clock: -133.9 ps, TNS -137.8 ns after the tree (a scan input to its chain head; -130.7 ps between registers, from the gated threshold copies), hold -24.5 ps; -235.9 ps, TNS -186.1 ns after global-route repair (R28, between aed5843 and a021869). aed5843: -182.2 ps and -210.6 ps (R28). Before: reworked loop: -242.7 ps, TNS -368.6 ns after the tree, with hold repaired in rounds to three chain heads (-31.6 ps); -268.8 ps, TNS -403.2 ns after global-route repair, hold -63.0 ps on the chain heads with global-route parasitics | R25, c5c324b and f9176da |
+| `clk_core` setup at SS, tile, at placement | WNS -42 ps or better | -1.9 ps, TNS -12.3 ps, SLVT 3.3%, 118,264 cells, utilization 49.8%, with LVT scan flops, timing-driven global placement (resizing kept virtual), chain heads beside their scan inputs and the repair over every failing endpoint (R29); -75.0 ps, TNS -67.2 ns with RVT flops and plain placement (R28, bdd9b64); -180.6 ps with repair of the worst endpoint only (R21, a5ad1aa); -998 ps before the loop's rework | R29, b131c18 (and the CI-equivalent run of 940c5cf) |
+| `clk_core` setup and hold, tile, after the clock tree and global-route repair | - | 940c5cf (R29): -55.2 ps, TNS -22.2 ns after the tree, hold -27.1 ps at a chain head, SLVT 4.9%; -74.9 ps, TNS -58.5 ns at global route and -74.7 ps, TNS -63.0 ns, hold -28.5 ps after its repair, the failing paths losing about 60 ps to the free tree's skew. Before, bdd9b64: -120.2 ps, TNS -125.8 ns after the tree, hold -39.8 ps at a chain head, SLVT 5.0%; -152.0 ps, TNS -170.0 ns at global route and -151.1 ps, TNS -167.6 ns, hold -40.8 ps after its repair (R28). Mask and member registers alone on the free clock: -133.9 ps, TNS -137.8 ns after the tree (a scan input to its chain head; -130.7 ps between registers, from the gated threshold copies), hold -24.5 ps; -235.9 ps, TNS -186.1 ns after global-route repair (R28, between aed5843 and a021869). aed5843: -182.2 ps and -210.6 ps (R28). Before: reworked loop: -242.7 ps, TNS -368.6 ns after the tree, with hold repaired in rounds to three chain heads (-31.6 ps); -268.8 ps, TNS -403.2 ns after global-route repair, hold -63.0 ps on the chain heads with global-route parasitics | R29, 940c5cf; R28, bdd9b64; R25, c5c324b and f9176da |
 | `clk_core` setup and hold at SS, tile, after global-route repair, before the loop's rework | - | -783 ps, TNS -1,489 ns, 2,354 endpoints; hold -30.6 ps (scan inputs) | R12, c097f67 |
 | `clk_core` setup, tile, routed, reworked loop | not negative at SS, TT and FF | sign-off slack check alone: setup -256.8 ps (SS, TNS -382.2 ns over 2,699 endpoints, the loop), -70.0 ps (TT) and -36.9 ps (FF) on scan inputs; hold -24.2 ps (SS) on three scan inputs, both modes. The flow's own final report reads -10.4 ps at SS, not explained | R25, sign-off --only slack at 19e9617 |
 | `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | setup -838 ps (SS), -397 ps (TT), -168 ps (FF), TNS -1,566 ns at SS; hold -47 ps (scan inputs to their first flops) | R12 sign-off, ebe895a |
