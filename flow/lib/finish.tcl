@@ -45,4 +45,11 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+# The report times the written SPEF, read back as sign-off reads its own, and the port budgets
+# are read again with it. Timed straight after extract_parasitics in this session, R29's tile
+# read +29.7 ps at SS, with its clock arriving about 150 ps early, where sign-off and a session
+# that read either SPEF read -90.9 ps.
+read_spef $build_dir/6_final.spef
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
 report_stage 6_final $clocks
