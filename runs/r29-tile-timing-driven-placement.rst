@@ -145,6 +145,67 @@ global route) leave eight chain heads failing, whose input budget of 700 ps leav
 room for a delay; the worst, ``scan_in[5]`` into its first flop, is clocked 27 ps after the
 mean arrival that the port budgets count from.
 
+A scratch session on D's clock-stage database (SS alone, the flow's estimates) compared, for
+each of the 1,364 failing paths between registers, the launch register's late clock arrival with
+the capture register's early one: the launch is later by 20 to 80 ps on every one of them (1,204
+between 40 and 60 ps, mean 47.7 ps), and every one would pass if the two arrived together, even
+without the reconvergence credit. Of that, about half is the 5% derate on some 240 ps of unshared
+buffers (on B's member-to-count path above, the launch and capture branches below the port
+take 256 ps and 234 ps without derates, 269 ps and 222 ps with them) and half the tree's own
+imbalance.
+
+Since the repair at placement sees ideal clocks, it was run once more on D's placement with a
+setup margin of 50 ps (``repair_timing -setup -setup_margin 50``, otherwise as in the flow, three
+threads, a scratch session): in 562 s it resized 3,137 cells and inserted 110 buffers, and the
+placement read +5.3 ps with ideal clocks (1,366 endpoints still inside the margin), SLVT 5.6%,
+118,377 cells, 15,624.4 um2. Against the 48 ps that the tree costs the failing paths this gains
+about 7 ps; it was not taken through the tree.
+
+The same repaired placement after the clock stage (make tile-cts on a copy of D's build with
+this placement): -55.2 ps, TNS -5.4 ns, 125,036 cells, SLVT 7.1%. The worst path is D's (the
+stamp's winner register into ``tmd_desc``, 62 ps of skew), so the margin cuts the total but not
+the worst miss.
+
+Routing, GDS and sign-off of D
+------------------------------
+
+D's global route went through ``make tile-route`` (twelve threads): no violation after the fifth
+pass, in 45 minutes, 37.6 GB at its peak. ``make tile-gds`` then filled and streamed it, and its
+final report read +29.7 ps at SS. ``signoff run signoff/spray_tile.toml`` on that database (eight
+jobs, every check, the configuration of 6fd185b):
+
+===============  ===============================================================================
+Check            Result
+===============  ===============================================================================
+slack            setup at SS in func -90.9 ps, 1,510 of 21,212 endpoints, TNS -39.3 ns (the stamp's
+                 gated winner register into ``tmd_desc``: launch clock 337.3 ps, capture 274.8 ps);
+                 TT and FF met; hold -22.3 ps (SS), -22.0 ps (TT), -22.8 ps (FF, 39 endpoints) on
+                 the chain heads behind ``scan_in``, in both modes
+electrical       30 pins over the 0.32 ns slew limit at SS and TT, 59 at FF, worst 0.352 ns (SS)
+                 and 0.369 ns (FF) at the scan enable pins of the stamp's PSN registers
+size             114,720 cells, buffers and ties aside, against at most 78,000
+ir               static drop 0.90% (VDD) and 1.01% (VSS) against 0.8%, worst at (215.7, 80.7) um,
+                 by the east edge's input buffers
+gatesim          22 of 24: the credits test from all-ones registers, on both netlists, ends with 5
+                 credits landing with sprays from both lanes on tile 1's uplink 12, where the
+                 count walk asks for 8; no output differed from the model
+passed           lock, design, structure, placement, bench, coverage, equiv, crossings, lvs, grid,
+                 parasitics, corners, mutants, drc (66 of 330 windows drawn), power, rtl; routing
+                 in a run of its own (``--only routing,goals``, 563 s), where goals could not be
+                 judged without the bench
+not ended        the timing audit in each mode, on which sdc, constrained, exceptions and clocks
+                 wait: still running after more than 60 minutes, one port at a time, when the
+                 session closed, so the run printed no verdict
+===============  ===============================================================================
+
+The flow's +29.7 ps against sign-off's -90.9 ps was looked into, as R25's -10.4 ps against
+-256.8 ps was not: a session that read the flow's SPEF and one that read sign-off's, each with
+the constraints read again after it, both read -90.9 ps and TNS -39.3 ns, with latencies of 265.0
+to 355.8 ps, while the final stage, which timed its own extraction in the session that ran it,
+saw latencies of about 164 to 196 ps. The stage now reads its SPEF back before its report
+(cf5b4d4); run on a copy of D's routed database it reads -90.9 ps, TNS -39.3 ns. Why the session's own
+extraction times the clock early was not found.
+
 Open after R29: the skew of the free tree on the paths that fail (about 60 ps against them);
 setup repair after the tree, which is too slow in this flow; the chain heads' hold against
 their input budgets.

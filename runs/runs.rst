@@ -119,6 +119,8 @@ R29  spray_tile  940c5cf (D)  global route,     -74.9     -58       -29   0     
                               before repair
 R29  spray_tile  940c5cf (D)  global route,     -74.7     -63       -29   0         -         16,346      125,103
                               repaired
+R29  spray_tile  940c5cf (D)  detailed route,   -90.9     -39       -23   -         0         16,346      125,103
+                              sign-off SS
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -232,5 +234,7 @@ tree. A's and B's worst paths are scan inputs into far chain heads; their worst 
 registers read -60.6 ps and -18.6 ps. The CI-equivalent run on a clean clone of 940c5cf placed the
 tile identically (-1.9 ps, TNS -12.3 ps, 118,264 cells; its repair took 1,062 s) and passed in
 48 min 39 s. Hold figures are at the worst corner, as in R28;
-global routing ended without an overflow error.
+global routing ended without an overflow error. Its routed row is sign-off's slack check at SS in
+func, with hold at its worst corner (FF), the router's DRC count, and the flow's figures for
+area and cells.
 

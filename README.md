@@ -11,16 +11,9 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 
 <img src="runs/spray_tile_route.png" width="240" alt="spray_tile after routing">
 
-*`spray_tile` routed with the reworked loop (run R25, f9176da): RVT cells in blue (the flops
-along the descriptor edge, west, and the scan flops), LVT in green, SLVT in red. The routed top (R18), with the tiles in grey, is in
-`runs/spray_top_route.png`, and the top placed with a load broadcast register per tile row
-(R26, eaf6055) in `runs/spray_top_place.png`; the tile placed at bdd9b64 (R28) is in `runs/spray_tile_place_r28.png`.*
+*`spray_tile` routed with LVT scan flops and timing-driven placement (run R29, 940c5cf): RVT cells in blue, LVT in green (the scan flops among them), SLVT in red. The routed top (R18), with the tiles in grey, is in `runs/spray_top_route.png`, and the top placed with a load broadcast register per tile row (R26, eaf6055) in `runs/spray_top_place.png`; the tile placed at b131c18 (R29) is in `runs/spray_tile_place_r29.png`.*
 
-**The design is not signed off.** Both levels have GDS, from R12's tile and R18's top. R12's
-tile has the RTL from before the loop's rework: it is routed with no detailed-routing violation
-and misses the 840 ps clock by 838 ps at sign-off's slow corner, in its in-flight loop. The
-reworked loop places at -180.6 ps (R21). With hold repaired in rounds, its clock stage ends
-in 25 minutes at -242.7 ps, and global-route repair at -268.8 ps (R25). Its detailed route (R25) ends with no violation after six passes in 1 h 39 min; sign-off's slack check alone reads setup -256.8 ps at SS (TNS -382 ns, the loop), -70.0 ps at TT and hold -24.2 ps (three scan inputs), while the flow's own final report reads -10.4 ps, which was not explained. The rest of sign-off was not run on it, so R12's tile stays the tile of record. Since then (R28) the flow repairs setup at every failing endpoint in a session of its own after placement, and the loop's mask and member registers and the lookup's threshold copies run on the free clock, since behind their clock gates they launched 50 to 70 ps after the loop's registers: the tile now places at -75.0 ps, TNS -67.2 ns and reads -120.2 ps, TNS -125.8 ns after its clock tree (bdd9b64), against -182.2 ps after the tree without the register changes; the tree's latencies spread over 225 ps, so the loop's registers are still clocked about 70 ps apart. With the mask change alone, global-route repair ends at -235.9 ps, where a gated PSN register of the stamp into `tmd_desc` leads and the stage repairs no setup. The repair's run time varies from run to run (21 minutes on the tile at bdd9b64), so the make rule stops it after 30 minutes and keeps the first repair's placement. The top
+**The design is not signed off.** The tile of record is now R29's (940c5cf): the reworked loop with LVT scan flops, timing-driven global placement and each scan chain starting beside its input, placed at -1.9 ps (TNS -12.3 ps) against the -42 ps target, routed with no detailed-routing violation in 45 minutes, with GDS. Its sign-off run with every check (R29) fails only where `signoff/pending` lists it: setup -90.9 ps at SS in func (1,510 endpoints, TNS -39.3 ns; TT and FF met), hold -22.3 ps at SS and -22.8 ps at FF on the eight chain heads, 30 pins over the slew limit at SS (59 at FF) on the scan enable, static IR drop 0.90% (VDD) and 1.01% (VSS) against 0.8%, the cell count, and the credits test on both netlists from all-ones registers; DRC, LVS, routing, equivalence, power, design, bench, coverage, mutants, lock, structure, placement, crossings, grid, parasitics, corners and rtl pass. Its timing audit, on which the sdc, constrained, exceptions and clocks checks wait, had not ended after more than an hour when the session closed, so the run printed no verdict; routing was run again alone and passed. The failing paths lose about 48 ps to the clock tree, launch late against capture early, so the tree's balance is the next work. The flow's own final report had read +29.7 ps on this tile where sign-off read -90.9 ps, as it read -10.4 ps on R25's where sign-off read -256.8 ps: it timed the tile straight after extraction in its own session, and now times the SPEF that it writes, read back as sign-off reads its own, which gives sign-off's figure. The top
 is routed only against R12's tile (R18), where sign-off reads setup -153.5 ps and hold -46.4 ps at
 SS, 92 pins over the slew limit from one shared tie net and 34 router spacing markers; its DRC
 fails four V1 and M1 rules where the top's cell rails cross the tiles (R24; the floorplan now
@@ -38,7 +31,7 @@ the tiles' ready inputs; it has not been routed in detail again. The open items 
 | `clk_core` setup and hold, tile, after the clock tree and global-route repair | - | 940c5cf (R29): -55.2 ps, TNS -22.2 ns after the tree, hold -27.1 ps at a chain head, SLVT 4.9%; -74.9 ps, TNS -58.5 ns at global route and -74.7 ps, TNS -63.0 ns, hold -28.5 ps after its repair, the failing paths losing about 60 ps to the free tree's skew. Before, bdd9b64: -120.2 ps, TNS -125.8 ns after the tree, hold -39.8 ps at a chain head, SLVT 5.0%; -152.0 ps, TNS -170.0 ns at global route and -151.1 ps, TNS -167.6 ns, hold -40.8 ps after its repair (R28). Mask and member registers alone on the free clock: -133.9 ps, TNS -137.8 ns after the tree (a scan input to its chain head; -130.7 ps between registers, from the gated threshold copies), hold -24.5 ps; -235.9 ps, TNS -186.1 ns after global-route repair (R28, between aed5843 and a021869). aed5843: -182.2 ps and -210.6 ps (R28). Before: reworked loop: -242.7 ps, TNS -368.6 ns after the tree, with hold repaired in rounds to three chain heads (-31.6 ps); -268.8 ps, TNS -403.2 ns after global-route repair, hold -63.0 ps on the chain heads with global-route parasitics | R29, 940c5cf; R28, bdd9b64; R25, c5c324b and f9176da |
 | `clk_core` setup and hold at SS, tile, after global-route repair, before the loop's rework | - | -783 ps, TNS -1,489 ns, 2,354 endpoints; hold -30.6 ps (scan inputs) | R12, c097f67 |
 | `clk_core` setup, tile, routed, reworked loop | not negative at SS, TT and FF | sign-off slack check alone: setup -256.8 ps (SS, TNS -382.2 ns over 2,699 endpoints, the loop), -70.0 ps (TT) and -36.9 ps (FF) on scan inputs; hold -24.2 ps (SS) on three scan inputs, both modes. The flow's own final report reads -10.4 ps at SS, not explained | R25, sign-off --only slack at 19e9617 |
-| `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | setup -838 ps (SS), -397 ps (TT), -168 ps (FF), TNS -1,566 ns at SS; hold -47 ps (scan inputs to their first flops) | R12 sign-off, ebe895a |
+| `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | setup -90.9 ps at SS (1,510 of 21,212 endpoints, TNS -39.3 ns; stamp winner register into `tmd_desc`), met at TT and FF; hold -22.3 ps (SS), -22.0 ps (TT), -22.8 ps (FF) on the chain heads behind `scan_in`. Before: R12 setup -838 ps (SS), hold -47 ps | R29 sign-off, 940c5cf; R12 sign-off, ebe895a |
 | detailed-routing violations, tile | 0 | 0 after six passes (1 h 39 min, 37.6 GB), the reworked loop; 0 after five passes before the rework | R25, f9176da; R12, 29c46f9 |
 | `clk_core` and `tm_clk` setup at SS, top, at placement | -42 and -45 ps or better | both met: `clk_core` +24.9 ps, `tm_clk` +18.2 ps, 26,434 cells, SLVT 0.0%, with a load broadcast register per tile row, against views of R25's tile with its clock tree and hold repair; +0.7 ps with one broadcast register for all tiles, 27,489 cells, SLVT 0.8% (views of main's tile with a scratch clock tree); -84.9 ps, TNS -2.4 ns before the credit registers moved toward their tiles. Against R12's routed tile: -113.8 ps on one endpoint (`scan_out[49]`, since bounded at 200 ps), `tm_clk` +171.9 ps | R26, eaf6055; R23, 29f165e; R20, 3d5973a; R17, 1bc4976 |
 | `clk_core` and `tm_clk` setup at SS, top, after the clock tree | - | both met: `clk_core` +0.2 ps (an egress-state port into its register), `tm_clk` +75.4 ps; hold -26.0 ps at FF (`ing3_tx_ready` into tile 3) after 18,317 hold buffers; 45,861 cells, SLVT 1.4%, against views of R25's tile. With one broadcast register for all eight tiles: -99.6 ps, TNS -23.2 ns, `tm_clk` -20.0 ps (R23). Against R12's routed tile: -159.4 ps, TNS -2.3 ns, `tm_clk` +101.8 ps; hold -1.6 ps after 16,011 hold buffers | R26, eaf6055; R23, 7c06fb6; R17, 8b1ade9 |
@@ -52,12 +45,12 @@ the tiles' ready inputs; it has not been routed in detail again. The open items 
 | top cells of its own (planned) | about 14,000 | 8,396 after synthesis | R02, 9fd057c |
 | `NUM_GROUPS` | 8 to 24, nearest 26,000 cells | 8 | R01 |
 | tile utilization | 56% after routing | 53.9% at placement, 56.8% after global-route repair | R12, c097f67 |
-| SLVT share | at most 32% of cells | 8.24% over the routed block, eight R12 tiles and the R18 top (own check); 5.0% of the tile's cells at placement (R28, bdd9b64) | own check on the R18 and R12 databases, f8d9afd; R19, 58fcb83 |
+| SLVT share | at most 32% of cells | 8.24% over the routed block, eight R12 tiles and the R18 top (own check); 4.9% of the routed tile's cells (R29, 940c5cf) | own check on the R18 and R12 databases, f8d9afd; R29 flow report |
 | RTL line and branch coverage | 90% | 99.3% lines, 99.1% branches (tile); 99.4% and 99.1% (top) | sign-off coverage on the merged RTL, 39f64c9; the top again at e3edc11 |
 | mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 100% and 90% (top); the loop compare's survivor is caught by the threshold edges of `test=credits`, and the three left are reset and link-state terms that no port shows (record "Testbench, mutants and coverage") | sign-off mutants, e3edc11 |
 | `clk_core` skew, flat | at most 100 ps | 216.5 ps at SS in func over 57,732 registers, from `row_quadrant_q[5]` (earliest) to a register of tile 4 (latest); FF not run | R18, own check (`make check-skew`, SS only) at 6d32cde |
-| IR drop, DRC, LVS | see the specification | tile: IR 0.49% (VDD) and 0.47% (VSS) against 0.8% at its pins, DRC and LVS pass; top: DRC fails four rules over 504 of 2,520 windows (283,582 V1 and M1 markers, where the top's rails cross the tiles, since cut in the floorplan); IR stopped by the out-of-memory killer at 41.4 GB in a run of the remaining checks, LVS not reached | R12 sign-off, ebe895a; R24 (sign-off drc on R18's layout, 7d0d407); R18 sign-off, f8d9afd |
-| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF FAIL only on the record's stale pending row, since removed; slack and electrical open, 25 checks passed; `runs/signoff.csv` written | R12 database, sign-off with `--record` at 640acaa |
+| IR drop, DRC, LVS | see the specification | tile: IR 0.90% (VDD) and 1.01% (VSS) against 0.8% at its pins (R29; R12's tile 0.49% and 0.47%), DRC and LVS pass (R29); top: DRC fails four rules over 504 of 2,520 windows (283,582 V1 and M1 markers, where the top's rails cross the tiles, since cut in the floorplan); IR stopped by the out-of-memory killer at 41.4 GB in a run of the remaining checks, LVS not reached | R12 sign-off, ebe895a; R24 (sign-off drc on R18's layout, 7d0d407); R18 sign-off, f8d9afd |
+| sign-off verdict, tile | SIGNOFF PASS | no verdict: the run's timing audit (sdc, constrained, exceptions, clocks) had not ended when the session closed; of the other checks, slack, electrical, size, ir and gatesim fail as `signoff/pending` lists, and the rest pass (routing in a run of its own) | R29 sign-off, 940c5cf database, 6fd185b's configuration |
 
 ## Use
 
