@@ -169,7 +169,7 @@ the worst miss.
 Routing, GDS and sign-off of D
 ------------------------------
 
-D's global route went through ``make tile-route`` (twelve threads): no violation after the fifth
+D's global-routed database went through ``make tile-route`` (detailed routing, twelve threads): no violation after the fifth
 pass, in 45 minutes, 37.6 GB at its peak. ``make tile-gds`` then filled and streamed it, and its
 final report read +29.7 ps at SS. ``signoff run signoff/spray_tile.toml`` on that database (eight
 jobs, every check, the configuration of 6fd185b):
@@ -190,12 +190,15 @@ gatesim          22 of 24: the credits test from all-ones registers, on both net
                  credits landing with sprays from both lanes on tile 1's uplink 12, where the
                  count walk asks for 8; no output differed from the model
 passed           lock, design, structure, placement, bench, coverage, equiv, crossings, lvs, grid,
-                 parasitics, corners, mutants, drc (66 of 330 windows drawn), power, rtl; routing
-                 in a run of its own (``--only routing,goals``, 563 s), where goals could not be
-                 judged without the bench
-not ended        the timing audit in each mode, on which sdc, constrained, exceptions and clocks
-                 wait: still running after more than 60 minutes, one port at a time, when the
-                 session closed, so the run printed no verdict
+                 parasitics, corners, mutants, drc (66 of 330 windows drawn), power, rtl, routing,
+                 goals (routing also in a run of its own, 563 s)
+not run          sdc, constrained, exceptions and clocks: the timing audit on which they wait
+                 writes its results port by port in each mode, and sign-off's time-out stopped it
+                 after 60 minutes with 319 of the 770 ports written; the tile's configuration now gives patience 9
+record           7 of 16: ``runs/signoff.csv`` holds R12's figures (cell area 12,104 um2 against
+                 16,346 um2) and three of them come from the audit
+verdict          SIGNOFF FAIL on sdc, constrained, exceptions, clocks and record; the other
+                 failures are on the pending list; 18 checks passed
 ===============  ===============================================================================
 
 The flow's +29.7 ps against sign-off's -90.9 ps was looked into, as R25's -10.4 ps against

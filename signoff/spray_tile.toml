@@ -1,5 +1,9 @@
 include = "signoff/spray_tile.limits.toml"
 design = "designs/spray_tile.json"
+# Sign-off's time-outs, in multiples of its default. The timing audit takes the tile's 770 ports
+# one at a time in each mode; on R29's routed tile it had reached 319 of them when the default of
+# 3 stopped it after 60 minutes, so the tile gets three times as long.
+patience = 9
 
 [files]
 synth = "build/spray_tile/1_synth.v"
