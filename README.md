@@ -13,7 +13,7 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 
 *`spray_tile` routed with LVT scan flops and timing-driven placement (run R29, 940c5cf): RVT cells in blue, LVT in green (the scan flops among them), SLVT in red. The routed top (R18), with the tiles in grey, is in `runs/spray_top_route.png`, and the top placed with a load broadcast register per tile row (R26, eaf6055) in `runs/spray_top_place.png`; the tile placed at b131c18 (R29) is in `runs/spray_tile_place_r29.png`.*
 
-**The design is not signed off.** The tile of record is now R29's (940c5cf): the reworked loop with LVT scan flops, timing-driven global placement and each scan chain starting beside its input, placed at -1.9 ps (TNS -12.3 ps) against the -42 ps target, routed with no detailed-routing violation in 45 minutes, with GDS. Its sign-off run with every check (R29) fails, apart from the five checks named below, on what `signoff/pending` lists: setup -90.9 ps at SS in func (1,510 endpoints, TNS -39.3 ns; TT and FF met), hold -22.3 ps at SS and -22.8 ps at FF on the eight chain heads, 30 pins over the slew limit at SS (59 at FF) on the scan enable, static IR drop 0.90% (VDD) and 1.01% (VSS) against 0.8%, the cell count, and the credits test on both netlists from all-ones registers; DRC, LVS, routing, equivalence, power, design, bench, coverage, mutants, lock, structure, placement, crossings, grid, parasitics, corners and rtl pass. Its timing audit, on which the sdc, constrained, exceptions and clocks checks wait, was stopped by sign-off's 60-minute time-out with 319 of the tile's 770 ports done, so those four checks did not run (the tile's configuration now allows three times as long), and the record check fails because `runs/signoff.csv` still holds R12's figures; the run reads SIGNOFF FAIL on those five and OPEN on the rest. The failing paths lose about 48 ps to the clock tree, launch late against capture early, so the tree's balance is the next work. The flow's own final report had read +29.7 ps on this tile where sign-off read -90.9 ps, as it read -10.4 ps on R25's where sign-off read -256.8 ps: it timed the tile straight after extraction in its own session, and now times the SPEF that it writes, read back as sign-off reads its own, which gives sign-off's figure. The top
+**The design is not signed off.** The tile of record is now R29's (940c5cf): the reworked loop with LVT scan flops, timing-driven global placement and each scan chain starting beside its input, placed at -1.9 ps (TNS -12.3 ps) against the -42 ps target, routed with no detailed-routing violation in 45 minutes, with GDS. Its sign-off run with every check (R29) fails, apart from the five checks named below, on what `signoff/pending` lists: setup -90.9 ps at SS in func (1,510 endpoints, TNS -39.3 ns; TT and FF met), hold -22.3 ps at SS and -22.8 ps at FF on the eight chain heads, 30 pins over the slew limit at SS (59 at FF) on the scan enable, static IR drop 0.90% (VDD) and 1.01% (VSS) against 0.8%, the cell count, and the credits test on both netlists from all-ones registers; DRC, LVS, routing, equivalence, power, design, bench, coverage, mutants, lock, structure, placement, crossings, grid, parasitics, corners and rtl pass. A second whole run on the same database, with three times sign-off's time-outs and `--record` (R29 full sign-off, at 782d74e, 1 h 45 min at 6 jobs), finished the timing audit in 102 minutes: sdc, constrained, exceptions and clocks pass, and `runs/signoff.csv` now holds R29's figures. That run read SIGNOFF FAIL only because those five checks still had pending rows, which are now removed; its failures are the five listed in `signoff/pending`. The failing paths lose about 48 ps to the clock tree, launch late against capture early, so the tree's balance is the next work. The flow's own final report had read +29.7 ps on this tile where sign-off read -90.9 ps, as it read -10.4 ps on R25's where sign-off read -256.8 ps: it timed the tile straight after extraction in its own session, and now times the SPEF that it writes, read back as sign-off reads its own, which gives sign-off's figure. The top
 is routed only against R12's tile (R18), where sign-off reads setup -153.5 ps and hold -46.4 ps at
 SS, 92 pins over the slew limit from one shared tie net and 34 router spacing markers; its DRC
 fails four V1 and M1 rules where the top's cell rails cross the tiles (R24; the floorplan now
@@ -50,7 +50,7 @@ the tiles' ready inputs; it has not been routed in detail again. The open items 
 | mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 100% and 90% (top); the loop compare's survivor is caught by the threshold edges of `test=credits`, and the three left are reset and link-state terms that no port shows (record "Testbench, mutants and coverage") | sign-off mutants, e3edc11 |
 | `clk_core` skew, flat | at most 100 ps | 216.5 ps at SS in func over 57,732 registers, from `row_quadrant_q[5]` (earliest) to a register of tile 4 (latest); FF not run | R18, own check (`make check-skew`, SS only) at 6d32cde |
 | IR drop, DRC, LVS | see the specification | tile: IR 0.90% (VDD) and 1.01% (VSS) against 0.8% at its pins (R29; R12's tile 0.49% and 0.47%), DRC and LVS pass (R29); top: DRC fails four rules over 504 of 2,520 windows (283,582 V1 and M1 markers, where the top's rails cross the tiles, since cut in the floorplan); IR stopped by the out-of-memory killer at 41.4 GB in a run of the remaining checks, LVS not reached | R12 sign-off, ebe895a; R24 (sign-off drc on R18's layout, 7d0d407); R18 sign-off, f8d9afd |
-| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF FAIL: sdc, constrained, exceptions and clocks not run (the timing audit stopped at its 60-minute time-out) and record (`runs/signoff.csv` still R12's); slack, electrical, size, ir and gatesim fail as `signoff/pending` lists; 18 checks pass | R29 sign-off, 940c5cf database, 6fd185b's configuration |
+| sign-off verdict, tile | SIGNOFF PASS | slack, electrical, size, ir and gatesim fail as `signoff/pending` lists; 23 checks pass, sdc, constrained, exceptions, clocks and record among them (the run read SIGNOFF FAIL on the pending rows of those five, since removed) | R29 full sign-off, 940c5cf database, 782d74e's configuration |
 
 ## Use
 
