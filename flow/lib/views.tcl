@@ -18,7 +18,11 @@ if {$::env(VIEW) eq "lef"} {
     set ::clock_tree_built 1
     read_constraints $func_sdc
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    # The SPEF that the final stage wrote, read back as sign-off reads its own: on R29's tile
+    # the session's own extraction timed the clock about 150 ps early.
+    read_spef $build_dir/6_final.spef
+    read_constraints $func_sdc
+    set_propagated_clock [all_clocks]
   } elseif {$view_source eq "4_cts"} {
     # The tree is built but not routed, so its wires are estimated as the clock stage does.
     # Its latency is longer than the routed tile's, and a top balanced to it is checked again
