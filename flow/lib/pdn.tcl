@@ -5,13 +5,26 @@ proc connect_supplies {} {
 }
 
 # the platform's grid style: rails on M1 and M2, straps on M5 and M6, pins on M6
+# The M5 pairs stand as far from the core's east edge as the first does from its west edge.
+# With the platform's offset of 0.3 um, R29's tile had 4 um of rail beyond its last pair,
+# fed from one side only, and its static drop there was 0.90% (VDD) and 1.01% (VSS), against
+# at most 0.48% anywhere else.
 proc block_grid {} {
   connect_supplies
   set_voltage_domain -name CORE -power VDD -ground VSS
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+  set pair 0.312
+  set pitch 5.4
+  set pairs [expr {floor(($core_width - $pair) / $pitch)}]
+  set m5_offset [expr {floor(($core_width - $pair - $pairs * $pitch) / 2.0 / 0.004) * 0.004}]
+  puts [format "block grid: M5 pairs from %.3f um, %.3f um short of the east edge" $m5_offset \
+    [expr {$core_width - $m5_offset - $pairs * $pitch - $pair}]]
   define_pdn_grid -name block -voltage_domains CORE -pins M6
   add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+  add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $m5_offset
   add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid block -layers {M1 M2}
   add_pdn_connect -grid block -layers {M2 M5}
