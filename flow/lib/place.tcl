@@ -53,6 +53,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # every endpoint once printed no pass in 30 minutes, with stack samples in that estimate.
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+if {[info exists enable_max_loads]} {
+  split_enable_nets $scan_enable_port $enable_max_loads $enable_split_cell
+  estimate_parasitics -placement
+  repair_design
+}
 set_case_analysis 0 [get_ports $scan_enable_port]
 if {$place_repair_tns ne ""} {
   set limits {}

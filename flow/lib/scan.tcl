@@ -269,7 +269,7 @@ proc stitch_chains {domain chains} {
   # to the pin is short. The top's own registers lie mostly in the north band, and a stripe
   # that ended there drove its output pin across the die. Likewise each chain starts at the
   # free flop nearest its scan input: a stripe's northmost row may lie far from the pin, and
-  # the 700 ps input budget then left a long wire into the chain's first flop (R28, R29).
+  # the input budget (700 ps then) left a long wire into the chain's first flop (R28, R29).
   set ends [dict create]
   set heads [dict create]
   foreach chain $chains {
@@ -312,4 +312,86 @@ proc stitch_chains {domain chains} {
     drive_port $scan_out $previous
     puts "scan chain $scan_in to $scan_out: [llength $insts] flops on $domain"
   }
+}
+
+# The scan enable's tree after electrical repair, with no net driving more than max_loads
+# sinks: the sinks of a larger net are cut into groups by halving along the longer side, and
+# each group gets a buffer at its centre. On R29's routed tile the repair had left nets of
+# up to 82 scan-enable pins over 17 by 14 um, and 30 of those pins read up to 0.352 ns of
+# slew at sign-off against 0.32 ns.
+proc split_enable_nets {name max_loads cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "split_enable_nets: no cell $cell"
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "split_enable_nets: no port $name"
+  }
+  set queue [list [$bterm getNet]]
+  set split 0
+  set added 0
+  set nets 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    incr nets
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match {BUF*} $master_name]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      } else {
+        lassign [$inst getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] <= $max_loads} continue
+    incr split
+    foreach group [split_groups $sinks $max_loads] {
+      set xs 0
+      set ys 0
+      foreach sink $group {
+        set xs [expr {$xs + [lindex $sink 1]}]
+        set ys [expr {$ys + [lindex $sink 2]}]
+      }
+      set n [llength $group]
+      set buffer [odb::dbInst_create $block $master enable_split_$added]
+      set out [odb::dbNet_create $block enable_split_${added}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      $buffer setLocation [expr {$xs / $n}] [expr {$ys / $n}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "scan enable $name: $nets nets, $split over $max_loads sinks, split by $added buffers"
+  return $added
+}
+
+# groups of at most max_loads from a list of {iterm x y}, halving along the longer side
+proc split_groups {sinks max_loads} {
+  if {[llength $sinks] <= $max_loads} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+    [split_groups [lrange $sorted $half end] $max_loads]]
 }

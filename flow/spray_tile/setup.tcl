@@ -27,6 +27,11 @@ set clocks {clk_core}
 set scan_enable_port scan_en
 set power_grid block_grid
 
+# The scan enable's nets drive at most 24 sinks each (split_enable_nets), placed after the
+# electrical repair of placement.
+set enable_max_loads 24
+set enable_split_cell BUFx4f_ASAP7_75t_R
+
 # Scan flops in LVT: the loop's registers start and end every failing path, and the RVT scan
 # flop's clock-to-output (94 ps at SS) and setup time (34 ps, 73 ps behind a slow wire) take a
 # sixth of the period. With LVT flops the placed tile of R28 read -60.7 ps in place of -75.0 ps
