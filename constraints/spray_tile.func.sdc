@@ -48,8 +48,10 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan ports, bounded although only shift uses them
 # The scan input reaches only the first flop of its chain, and in func it comes straight from
-# a top port, so it is allowed to arrive late.
-set_input_delay {*}$outside -max 700 [get_ports {scan_in[*]}]
+# a top port, whose func constraints cut the tile chains for setup. Its bound leaves room for
+# the hold buffers of the chain heads: at 700 ps, R29's heads had 11.9 ps of setup slack at SS,
+# too little for the hold rounds, and missed hold by 22.3 ps.
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 480 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

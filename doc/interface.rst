@@ -375,7 +375,7 @@ Ports                                        Mode      spray_top   spray_tile
 ``bc_load``, ``cr_*``, ``tile_id``,          func      (none)      in 480 ps
 ``quadrant_id``
 ``rst_n``                                    func      (none)      in 300 ps
-``scan_in``                                  func      in 460 ps   in 700 ps
+``scan_in``                                  func      in 460 ps   in 500 ps
 ``scan_out``                                 func      out 200 ps  out 480 ps
 ``cb_*``                                     func      in and out  (no tile pin)
                                                        360 ps
@@ -386,5 +386,7 @@ The tile's descriptor-edge budgets leave 40 ps of the period for the top's port 
 wire. For ``bc_load`` and ``cr_*`` the top may use up to 480 ps from its registers to the tile
 pins, and for ``rst_n`` 300 ps, because the reset fans out to every register of the tile. The
 scan ports carry no function in ``func`` and are bounded only so that every port has a budget.
+The tile's scan inputs take 500 ps, which leaves room for hold buffers ahead of the chains'
+first flops, and the top cuts its tile chains for setup in ``func``.
 The top's scan outputs take 200 ps, because the top's own ``clk_core`` registers lie in the north
 band and beside the tile rows, and a chain of them ends at least 187 um from the south edge.

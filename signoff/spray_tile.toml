@@ -58,11 +58,12 @@ name = ["rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 
-# the scan input reaches only its chain's first flop, and in func it comes from a top port
+# the scan input reaches only its chain's first flop, and in func it comes from a top port;
+# the bound leaves room for the chain heads' hold buffers
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.700]
+input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["scan_out*"]
