@@ -51,6 +51,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 set scan_master SDFHx1_ASAP7_75t_R
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 
+# useful skew after the clock tree, off unless a level asks for it
+set useful_skew_rounds 0
+
 # hold repair in rounds ahead of the resizer's, off unless a level asks for it
 set hold_rounds 0
 set hold_buffer BUFx2_ASAP7_75t_R

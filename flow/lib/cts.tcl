@@ -25,6 +25,17 @@ read_constraints $func_sdc
 # repair with the functional ones. Sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports $scan_enable_port]
 
+# useful skew, ahead of repair
+if {$useful_skew_rounds > 0} {
+  source flow/lib/useful_skew.tcl
+  for {set round 0} {$round < $useful_skew_rounds} {incr round} {
+    useful_skew_round {*}$useful_skew
+    estimate_parasitics -placement
+  }
+  read_constraints $func_sdc
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+
 report_clock_skew -digits 1 > $report_dir/4_cts.skew.txt
 report_clock_latency -digits 1 > $report_dir/4_cts.latency.txt
 

@@ -75,6 +75,12 @@ set view_source 6_final
 set clock_wire_rc {-layer M5}
 # Clock nets route from M4 up, above the pin-access layers.
 set clock_layers M4-M6
+# After the tree, R29's failing register paths launched a mean 48 ps later than they captured.
+# Registers that fail setup and have at least 35 ps after them are clocked one SLVT buffer
+# later, which took R29's clock stage from -55.2 to -36.6 ps, TNS -22.2 to -11.1 ns, in a
+# round (scratch).
+set useful_skew_rounds 1
+set useful_skew {BUFx4_ASAP7_75t_SL 25 10}
 set hold_margin 5
 # Hold is repaired in rounds, each buffering every endpoint under the margin at once, in place
 # of the resizer's repair. That had not finished after 3 h 20 min (R21), nor after 15 minutes
