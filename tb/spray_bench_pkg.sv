@@ -83,6 +83,17 @@ package spray_bench_pkg;
       return random_state[63:32] ^ random_state[31:0];
     endfunction
 
+    // The cell bus draws from a generator of its own. Its clock falls together with clk_core
+    // every 303 cycles, and the order of the two processes in that step is the simulator's.
+    logic [63:0] cell_random_state = 64'hd1b54a32d192ed03;
+
+    function logic [31:0] cell_random32();
+      cell_random_state = cell_random_state ^ (cell_random_state << 13);
+      cell_random_state = cell_random_state ^ (cell_random_state >> 7);
+      cell_random_state = cell_random_state ^ (cell_random_state << 17);
+      return cell_random_state[63:32] ^ cell_random_state[31:0];
+    endfunction
+
     function int random_range(int low, int high);
       if (high <= low) return low;
       return low + int'(random32() % 32'(high - low + 1));
@@ -1427,6 +1438,47 @@ package spray_bench_pkg;
       walk_settle();
     endtask
 
+    // Pairs from both lanes on each uplink, each with a credit landing in its S cycle, every
+    // second one as two returns that merge, so that every uplink meets the both-lane minimum
+    // whatever the ramps' runs were. The credits are smaller than the pairs, so no count floors.
+    task walk_pairs();
+      int credited [NUM_TILES];
+      int landing;
+      int bytes;
+      bit busy;
+      lane_model path [2];
+
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        pipe_lockstep[tile] = 1;
+        credited[tile] = 0;
+        // a credit is aimed at the entry behind the head, which the first pair never is
+        push_pair(tile, make_read(tile, 0, 0), make_read(tile, 1, 0));
+        for (int slot = 0; slot < WALK_SLOTS; slot++)
+          for (int i = 0; i < WALK_BOTH_MIN; i++)
+            push_pair(tile, make_data(tile, 0, slot, random_range(1024, 4095)),
+                      make_data(tile, 1, slot, random_range(1024, 4095)));
+      end
+      do begin
+        busy = 0;
+        for (int tile = 0; tile < NUM_TILES; tile++) begin
+          for (int k = 0; k < 2; k++) path[k] = model.tiles[tile].lane[k];
+          if (script[tile][0].size() > 0 || path[0].fifo.size() > 1) busy = 1;
+          landing = walk_landing(tile, 0);
+          if (landing < 0 || walk_landing(tile, 1) != landing || path[0].fifo[1].serial == credited[tile]) continue;
+          credited[tile] = path[0].fifo[1].serial;
+          bytes = random_range(2, 2047);
+          if (credited[tile] % 2 == 0) begin
+            walk_credit(tile, landing, bytes / 2, 1);
+            walk_credit(tile, landing, bytes - bytes / 2, 1);
+          end else begin
+            walk_credit(tile, landing, bytes, 1);
+          end
+        end
+        @(core_tick);
+      end while (busy);
+      walk_settle();
+    endtask
+
     // Each count is brought to one byte under kib KiB and read on both lanes through the fallback
     // flag of its single-uplink group, once there and once a byte higher, so that a count off by
     // any amount changes one of the two readings. The byte in between comes from both lanes, from
@@ -1516,6 +1568,7 @@ package spray_bench_pkg;
         end
         walk_threshold(1023);
         walk_ramp(352 * 1024 - 20000, 1, 0);
+        walk_pairs();
         walk_audit(352, batch);
         walk_ramp(704 * 1024 - 20000, 1, 0);
         walk_audit(704, batch + 1);
@@ -2217,7 +2270,7 @@ package spray_bench_pkg;
       end
       if (cell_burst > 0) begin
         cb_in_valid = 1'b1;
-        for (int word = 0; word < 32; word++) cb_in_data[32*word +: 32] = random32();
+        for (int word = 0; word < 32; word++) cb_in_data[32*word +: 32] = cell_random32();
         cell_burst--;
       end else begin
         case (cell_mode)
@@ -2226,9 +2279,9 @@ package spray_bench_pkg;
             cb_in_data = ~cb_in_data;
           end
           CELLS_RANDOM: begin
-            cb_in_valid = chance(70);
+            cb_in_valid = cell_random32() % 100 < 70;
             if (cb_in_valid)
-              for (int word = 0; word < 32; word++) cb_in_data[32*word +: 32] = random32();
+              for (int word = 0; word < 32; word++) cb_in_data[32*word +: 32] = cell_random32();
           end
           default: cb_in_valid = 1'b0;
         endcase
@@ -2258,6 +2311,8 @@ package spray_bench_pkg;
       end
       random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hbf58476d1ce4e5b9);
       if (random_state == 0) random_state = 1;
+      cell_random_state = 64'hd1b54a32d192ed03 ^ (64'(seed) * 64'h94d049bb133111eb);
+      if (cell_random_state == 0) cell_random_state = 1;
       quadrant_id = 2'(quadrant);
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.840;
       model = new(2'(quadrant));

@@ -8,9 +8,10 @@ module spray_tb;
   real period_ns;
   spray_bench bench;
 
-  // clocks
-  logic clk_core;
-  logic tm_clk;
+  // Clocks start low: from a power-up 1 the first assignment is a falling edge at time 0,
+  // which runs the bench one extra cycle and moves its random traffic.
+  logic clk_core = 1'b0;
+  logic tm_clk = 1'b0;
 
   initial begin
     clk_core = 1'b0;
