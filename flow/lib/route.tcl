@@ -1,9 +1,14 @@
 source flow/lib/open.tcl
 source flow/lib/reports.tcl
 
-# Detailed routing is most of the back end's run time, so it takes twelve threads. The tile
-# needs about 28 GB at eight, so nothing else large may run beside it.
-set_thread_count 12
+# Detailed routing is most of the back end's run time, so it takes twelve threads unless
+# ROUTE_THREADS says otherwise. The tile needs about 28 GB at eight and 38 GB at twelve, so
+# nothing else large may run beside it.
+set route_threads 12
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set route_threads $::env(ROUTE_THREADS)
+}
+set_thread_count $route_threads
 
 read_libraries $slow_corner
 read_db $build_dir/5_1_grt.odb
