@@ -35,6 +35,12 @@ report_stage 5_1_grt $clocks
 repair_design -slew_margin $route_slew_margin
 if {$route_repair_setup ne "none"} {
   repair_timing -setup -skip_last_gasp {*}$route_repair_setup
+  # The repair's cells are legalized and the design is routed again, so that every net that
+  # it changed has its guides.
+  detailed_placement -max_displacement $place_max_displacement
+  global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_grt.congestion.rpt \
+    -guide_file $build_dir/route.guide
+  estimate_parasitics -global_routing
 }
 # The hold rounds judge hold on placement estimates, because with global-route parasitics every
 # buffer they insert routes its nets again (a first round ran 25 minutes without finishing).

@@ -93,7 +93,8 @@ set cts_repair_hold {-max_buffer_percent 20}
 
 # routing
 set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15}
-# As after the tree, setup repair of the worst endpoint alone at global route costs more time
-# than it gains (R12: 45 ps), so it is left to the repair at placement.
-set route_repair_setup none
+# Setup repair of the worst endpoint with global-route wires, 20 passes: on R30's tile it took
+# -86.2 to -60.1 ps in about ten minutes (scratch). Later passes, on the in-flight loop, each
+# took minutes.
+set route_repair_setup {-repair_tns 0 -max_passes 20 -skip_buffer_removal}
 set route_slew_margin 20
