@@ -2,8 +2,8 @@ source flow/lib/open.tcl
 source flow/lib/reports.tcl
 
 # Detailed routing is most of the back end's run time, so it takes twelve threads unless
-# ROUTE_THREADS says otherwise. The tile needs about 28 GB at eight and 38 GB at twelve, so
-# nothing else large may run beside it.
+# ROUTE_THREADS says otherwise. The tile took 36 GB at eight (R30) and 38 GB at twelve (R29),
+# so nothing else large may run beside it.
 set route_threads 12
 if {[info exists ::env(ROUTE_THREADS)]} {
   set route_threads $::env(ROUTE_THREADS)
