@@ -121,6 +121,20 @@ R29  spray_tile  940c5cf (D)  global route,     -74.7     -63       -29   0     
                               repaired
 R29  spray_tile  940c5cf (D)  detailed route,   -90.9     -39       -23   -         0         16,346      125,103
                               sign-off SS
+R30  spray_tile  95335f0 (A)  detailed place,   -0.2      -0.0002   -     -         -         15,684      118,899
+                              repair of every
+                              endpoint
+R30  spray_tile  95335f0 (A)  clock tree,       -46.4     -9.5      +2    -         -         16,405      125,678
+                              useful skew,
+                              hold rounds
+R30  spray_tile  95335f0 (A)  global route,     -87.1     -42       -0.1  0         -         16,432      125,911
+                              repaired
+R30  spray_tile  b96fe5f (C)  global route,     -67.8     -22       0     0         -         16,427      125,836
+                              setup repair
+R31  spray_top   782d74e      detailed place    +24.0     0         -     -         -         5,491       26,286
+R31  spray_top   782d74e      clock tree        +3.7      0         -27   -         -         6,911       44,507
+R31  spray_top   782d74e      global route,     -0.5      -0.002    -101  0         -         6,971       44,893
+                              repaired
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -238,3 +252,10 @@ global routing ended without an overflow error. Its routed row is sign-off's sla
 func, with hold at its worst corner (FF), the router's DRC count, and the flow's figures for
 area and cells.
 
+
+R30 changed the tile's flow again on the same RTL (record "The tile with a centred grid, a split
+scan enable and useful skew"): A has the centred grid, the split scan enable, the 500 ps scan
+input bound and useful skew after the tree; C is A's clock-stage database taken through the
+global-route stage of b96fe5f, which adds setup repair there. A's detailed route was stopped.
+R31 is the top from synthesis to global route against the views of R29's routed tile (record
+"The top against the routed tile's views"); its hold figures are at FF.
