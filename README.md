@@ -13,7 +13,7 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 
 *`spray_tile` routed with LVT scan flops and timing-driven placement (run R29, 940c5cf): RVT cells in blue, LVT in green (the scan flops among them), SLVT in red. The routed top (R18), with the tiles in grey, is in `runs/spray_top_route.png`, and the top placed with a load broadcast register per tile row (R26, eaf6055) in `runs/spray_top_place.png`; the tile placed at b131c18 (R29) is in `runs/spray_tile_place_r29.png`.*
 
-**The design is not signed off.** R30 rebuilt the tile with a centred power grid, scan-enable nets of at most 24 sinks, a 500 ps bound on the scan inputs in func, one round of useful skew after the clock tree and setup repair at global route: placed at -0.2 ps, -46.4 ps after the tree with the chain heads' hold repaired, -67.8 ps after global-route repair, routed with no violation and read -100.9 ps, TNS -7.6 ns by the final stage (R29: -90.9 ps, -39.3 ns); its sign-off is recorded in "The tile with a centred grid, a split scan enable and useful skew". The top against views of R29's routed tile (R31) meets setup through global route (-0.5 ps) and misses hold at FF by 100.8 ps at the tiles' inputs, because its taps are balanced with delay buffers at SS. The tile of record is now R29's (940c5cf): the reworked loop with LVT scan flops, timing-driven global placement and each scan chain starting beside its input, placed at -1.9 ps (TNS -12.3 ps) against the -42 ps target, routed with no detailed-routing violation in 45 minutes, with GDS. Its sign-off run with every check (R29) fails, apart from the five checks named below, on what `signoff/pending` lists: setup -90.9 ps at SS in func (1,510 endpoints, TNS -39.3 ns; TT and FF met), hold -22.3 ps at SS and -22.8 ps at FF on the eight chain heads, 30 pins over the slew limit at SS (59 at FF) on the scan enable, static IR drop 0.90% (VDD) and 1.01% (VSS) against 0.8%, the cell count, and the credits test on both netlists from all-ones registers; DRC, LVS, routing, equivalence, power, design, bench, coverage, mutants, lock, structure, placement, crossings, grid, parasitics, corners and rtl pass. A second whole run on the same database, with three times sign-off's time-outs and `--record` (R29 full sign-off, at 782d74e, 1 h 45 min at 6 jobs), finished the timing audit in 102 minutes: sdc, constrained, exceptions and clocks pass, and `runs/signoff.csv` now holds R29's figures. That run read SIGNOFF FAIL only because those five checks still had pending rows, which are now removed; its failures are the five listed in `signoff/pending`. The failing paths lose about 48 ps to the clock tree, launch late against capture early, so the tree's balance is the next work. The flow's own final report had read +29.7 ps on this tile where sign-off read -90.9 ps, as it read -10.4 ps on R25's where sign-off read -256.8 ps: it timed the tile straight after extraction in its own session, and now times the SPEF that it writes, read back as sign-off reads its own, which gives sign-off's figure. The top
+**The design is not signed off.** R30 rebuilt the tile with a centred power grid, scan-enable nets of at most 24 sinks, a 500 ps bound on the scan inputs in func, one round of useful skew after the clock tree and setup repair at global route: placed at -0.2 ps, -46.4 ps after the tree with the chain heads' hold repaired, -67.8 ps after global-route repair, routed with no violation and read -100.9 ps, TNS -7.6 ns by the final stage (R29: -90.9 ps, -39.3 ns); sign-off has not been run on it yet (record "The tile with a centred grid, a split scan enable and useful skew"). The top against views of R29's routed tile (R31) meets setup through global route (-0.5 ps) and misses hold at FF by 100.8 ps at the tiles' inputs, because its taps are balanced with delay buffers at SS. The tile of record is now R29's (940c5cf): the reworked loop with LVT scan flops, timing-driven global placement and each scan chain starting beside its input, placed at -1.9 ps (TNS -12.3 ps) against the -42 ps target, routed with no detailed-routing violation in 45 minutes, with GDS. Its sign-off run with every check (R29) fails, apart from the five checks named below, on what `signoff/pending` lists: setup -90.9 ps at SS in func (1,510 endpoints, TNS -39.3 ns; TT and FF met), hold -22.3 ps at SS and -22.8 ps at FF on the eight chain heads, 30 pins over the slew limit at SS (59 at FF) on the scan enable, static IR drop 0.90% (VDD) and 1.01% (VSS) against 0.8%, the cell count, and the credits test on both netlists from all-ones registers; DRC, LVS, routing, equivalence, power, design, bench, coverage, mutants, lock, structure, placement, crossings, grid, parasitics, corners and rtl pass. A second whole run on the same database, with three times sign-off's time-outs and `--record` (R29 full sign-off, at 782d74e, 1 h 45 min at 6 jobs), finished the timing audit in 102 minutes: sdc, constrained, exceptions and clocks pass, and `runs/signoff.csv` now holds R29's figures. That run read SIGNOFF FAIL only because those five checks still had pending rows, which are now removed; its failures are the five listed in `signoff/pending`. The failing paths lose about 48 ps to the clock tree, launch late against capture early, so the tree's balance is the next work. The flow's own final report had read +29.7 ps on this tile where sign-off read -90.9 ps, as it read -10.4 ps on R25's where sign-off read -256.8 ps: it timed the tile straight after extraction in its own session, and now times the SPEF that it writes, read back as sign-off reads its own, which gives sign-off's figure. The top
 is routed only against R12's tile (R18), where sign-off reads setup -153.5 ps and hold -46.4 ps at
 SS, 92 pins over the slew limit from one shared tie net and 34 router spacing markers; its DRC
 fails four V1 and M1 rules where the top's cell rails cross the tiles (R24; the floorplan now
