@@ -7,8 +7,16 @@ set_wire_rc -clock -resistance 0.0203 -capacitance 0.090
 
 set clock_block [ord::get_db_block]
 set clock_dbu [$clock_block getDbUnitsPerMicron]
-set trunk_master BUFx12_ASAP7_75t_R
-set delay_master BUFx2_ASAP7_75t_R
+# Trunk, taps and delay buffers are SLVT. The tile's own tree is 1.44 times slower at SS than
+# at FF (R30's views: 272.2 and 188.6 ps), and the trunk's wire-bound stages about 1.35 times
+# (R32), but the kit's tables give RVT BUFx2 a factor of 2.0 (20 ps input slew, light load), so
+# that a balance made at SS with 18 such delay buffers left the tiles' registers about 100 ps
+# after the top's at FF (R31). SLVT HB4xp67 and BUFx12 have factors of 1.7 and 1.6, and their
+# shorter delays leave less to pad.
+set trunk_master BUFx12_ASAP7_75t_SL
+set tile_tap_master BUFx16f_ASAP7_75t_SL
+# Taps are padded with hold buffers of about 65 ps at SS first, then BUFx2 of about 20 ps.
+set delay_masters {HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 # A buffer at a point, driven by the given net, on a new net of its own name. The stage's
 # detailed placement legalizes it.
@@ -117,32 +125,60 @@ proc tap_latency {tap} {
   return [expr {$total / [llength [dict get $tap_leaves $tap]]}]
 }
 
-# Delay buffers go in front of a tap's buffer, beside it, until its leaves are within half
-# a buffer of the target. The first buffer measures the step, and the rest go in together.
-proc pad_tap {tap target} {
-  global clock_block clock_dbu delay_master
+# Delay buffers go in front of a tap's buffer, beside it, one at a time, until its leaves are
+# within 12 ps of the target. Each master in turn goes in while it stays below the target and
+# 12 ps; one that passes that is taken out again and the next, finer master follows, whose last
+# buffer stays if it leaves the tap nearer the target. The steps vary with the load, so each
+# is measured.
+proc delay_buffer {tap name master} {
+  global clock_block clock_dbu
   set input [[$clock_block findInst $tap] findITerm A]
   lassign [$input getAvgXY] found x y
-  set x [expr {$x / double($clock_dbu)}]
-  set y [expr {$y / double($clock_dbu)}]
+  set output [clock_buffer $name $master [expr {$x / double($clock_dbu)}] [expr {$y / double($clock_dbu)}] [$input getNet]]
+  $input disconnect
+  $input connect $output
+}
+
+proc undo_delay_buffer {tap name} {
+  global clock_block
+  set inst [$clock_block findInst $name]
+  set input [[$clock_block findInst $tap] findITerm A]
+  set output [$input getNet]
+  set source [[$inst findITerm A] getNet]
+  $input disconnect
+  $input connect $source
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc pad_tap {tap target} {
+  global delay_masters
   set added 0
-  set start [tap_latency $tap]
-  set latency $start
-  set count 1
-  while {$latency < $target - 12.0} {
-    for {set index 0} {$index < $count} {incr index} {
-      set output [clock_buffer ${tap}_delay$added $delay_master $x $y [$input getNet]]
-      $input disconnect
-      $input connect $output
+  foreach master $delay_masters {
+    set finest [expr {$master eq [lindex $delay_masters end]}]
+    while {[set latency [tap_latency $tap]] < $target - 12.0} {
+      delay_buffer $tap ${tap}_delay$added $master
+      estimate_parasitics -placement
+      set step [expr {[tap_latency $tap] - $latency}]
+      if {$step < 5.0} {
+        error "$master adds only $step ps at $tap"
+      }
+      set after [tap_latency $tap]
+      if {$after > $target + 12.0} {
+        # the finest master's last buffer stays if it leaves the tap nearer the target
+        if {$finest && $after - $target < $target - $latency} {
+          incr added
+          break
+        }
+        undo_delay_buffer $tap ${tap}_delay$added
+        estimate_parasitics -placement
+        break
+      }
       incr added
+      if {$added > 60} {
+        error "$tap is [expr {$target - [tap_latency $tap]}] ps early after $added delay buffers"
+      }
     }
-    estimate_parasitics -placement
-    set latency [tap_latency $tap]
-    set step [expr {($latency - $start) / $added}]
-    if {$step < 5.0 || $added > 60} {
-      error "$tap is [expr {$target - $latency}] ps early after $added delay buffers"
-    }
-    set count [expr {max(1, int(($target - $latency) / $step + 0.5))}]
   }
   return $added
 }
@@ -202,15 +238,17 @@ foreach iterm [clock_sinks_of $core_net] {
 
 set trunk [clock_buffer clk_core_root $trunk_master $core_x [expr {$die_top - 6.0}] $core_net]
 set core_taps {}
+set tile_taps {}
 set tap [clock_buffer clk_core_tap_north $trunk_master [expr {$core_x - 4.0}] [expr {$die_top - 8.0}] $trunk]
 move_sinks $north_registers $tap
 lappend core_taps clk_core_tap_north
 foreach row {0 1 2 3} {
   set y [lindex $row_clock_y $row]
   set trunk [clock_buffer clk_core_trunk$row $trunk_master $core_x $y $trunk]
-  set tap [clock_buffer clk_core_tap_tiles$row $trunk_master $core_x [expr {$y - 2.0}] $trunk]
+  set tap [clock_buffer clk_core_tap_tiles$row $tile_tap_master $core_x [expr {$y - 2.0}] $trunk]
   move_sinks [lindex $tile_pins $row] $tap
   lappend core_taps clk_core_tap_tiles$row
+  lappend tile_taps clk_core_tap_tiles$row
   if {[llength [lindex $row_registers $row]]} {
     set tap [clock_buffer clk_core_tap_row$row $trunk_master $core_x [expr {$y + 2.0}] $trunk]
     move_sinks [lindex $row_registers $row] $tap
@@ -246,8 +284,14 @@ set cellbus_taps {tm_clk_tap_north tm_clk_tap_south}
 
 # trees below the taps
 # A net behind a clock gate gets a tree only when it is listed, so every gated net of the
-# cell bus is listed with the taps.
-set tree_nets [concat $core_taps $cellbus_taps]
+# cell bus is listed with the taps. The tiles' taps are left out: each drives its row's two
+# clock pins itself, where the tree builder had put two more buffers and 65 ps (R31).
+set tree_nets $cellbus_taps
+foreach tap $core_taps {
+  if {$tap ni $tile_taps} {
+    lappend tree_nets $tap
+  }
+}
 foreach inst [$clock_block getInsts] {
   if {[string match {ICG*} [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
