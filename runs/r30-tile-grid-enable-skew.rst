@@ -89,3 +89,38 @@ The CI-equivalent run on a clean clone of a90d761 placed the tile identically (-
 cells) and passed in 48 min 45 s. Its function checks passed with the bench of 08cfbbe at both
 levels (tile bench, coverage and mutants; top bench 16 of 16, coverage and mutants, with the
 same survivors as before).
+
+Sign-off
+--------
+
+``signoff run signoff/spray_tile.toml --record -j 6`` ran on C's routed database from a worktree
+at b96fe5f. It was stopped after 65 minutes, during the timing audit, to leave memory for the
+top's detailed route beside it (the route held 29 GB and the run 16.5 GB, with 0.5 GB left), so
+sdc, constrained, exceptions, clocks, routing and record have no result for R30, and
+``runs/signoff.csv`` still holds R29's figures. The checks that had finished:
+
+=============  ========  ================================================================
+Check          Result    Figures
+=============  ========  ================================================================
+slack          open      setup -100.9 ps at SS in func, 659 of 21,212 endpoints, TNS
+                         -7.65 ns (TT +104.7 ps, FF +150.3 ps); hold +7.1 ps (SS),
+                         +0.5 ps (TT), -3.4 ps (FF) on 14 endpoints, TNS -20.8 ps, in
+                         func and shift
+electrical     pass      no pin over the slew limit at SS, TT or FF; the run failed the
+                         check only on its pending row, now removed
+ir             pass      static drop 0.59% on VDD and 0.68% on VSS against 0.8% (R29:
+                         0.90% and 1.01%); failed only on its pending row, now removed
+gatesim        pass      24 of 25 items, the 25th the pending row, now removed: the
+                         credits test passes on both netlists from every start
+size           open      114,720 cells, buffers and ties aside, against 78,000
+lvs, drc       pass      7 of 7 and 3 of 3
+others         pass      design, structure, placement, crossings, bench, equiv, coverage,
+                         parasitics, corners, grid, power, mutants, rtl
+=============  ========  ================================================================
+
+The worst setup path is the one the final stage named. ``winner_data[52]`` of the stamp's first
+register bank is clocked at 337.3 ps behind the bank's clock gate and four buffer levels; its
+data passes a fan-out buffer pair and the winner-select OR tree (AO22, AO221, OR4, OR4, OR5,
+OA21: 0.68 ns of the 0.86 ns) into the ``tmd_desc[237]`` register, clocked at 303.2 ps behind the
+egress lane's gate. The worst hold path at FF is an ingress pin register into a FIFO head
+register behind the ingress lane's gate, 3.4 ps short.

@@ -131,6 +131,8 @@ R30  spray_tile  95335f0 (A)  global route,     -87.1     -42       -0.1  0     
                               repaired
 R30  spray_tile  b96fe5f (C)  global route,     -67.8     -22       0     0         -         16,427      125,836
                               setup repair
+R30  spray_tile  b96fe5f (C)  detailed route,   -100.9    -7.6      -3.4  -         0         16,427      125,836
+                              sign-off SS
 R31  spray_top   782d74e      detailed place    +24.0     0         -     -         -         5,491       26,286
 R31  spray_top   782d74e      clock tree        +3.7      0         -27   -         -         6,911       44,507
 R31  spray_top   782d74e      global route,     -0.5      -0.002    -101  0         -         6,971       44,893
