@@ -1,9 +1,11 @@
 # clock trees of clk_core and tm_clk
-# Clock wires are estimated at 20.3 ohm and 0.090 fF a micron, as the extracted trunk of the
-# routed top read (R18). With M5's estimate (19.3 ohm, 0.172 fF) the taps were balanced against
-# trunk delays up to 90 ps longer than extracted, and the north registers of both clocks were
-# clocked late by that much.
-set_wire_rc -clock -resistance 0.0203 -capacitance 0.090
+# Clock wires are estimated at 22.6 ohm and 0.24 fF a micron, as sign-off's extraction read the
+# routed trunk between tile rows in R32 (3.6 kohm and 38 fF over about 160 um, beside the cell
+# bus in the spine). R32's clock stage used 20.3 ohm and 0.090 fF, from R18's trunk, and so
+# balanced the taps against a trunk 2.5 times lighter than the routed one: sign-off found the
+# tiles' clock pins late at every corner, and since wire delay is the same at every corner while
+# the registers' buffers speed up, hold missed at TT and FF by up to 135 ps at the tiles' inputs.
+set_wire_rc -clock -resistance 0.0226 -capacitance 0.24
 
 set clock_block [ord::get_db_block]
 set clock_dbu [$clock_block getDbUnitsPerMicron]
@@ -14,7 +16,7 @@ set clock_dbu [$clock_block getDbUnitsPerMicron]
 # after the top's at FF (R31). SLVT HB4xp67 and BUFx12 have factors of 1.7 and 1.6, and their
 # shorter delays leave less to pad.
 set trunk_master BUFx12_ASAP7_75t_SL
-set tile_tap_master BUFx16f_ASAP7_75t_SL
+set tile_tap_master BUFx12_ASAP7_75t_SL
 # Taps are padded with hold buffers of about 65 ps at SS first, then BUFx2 of about 20 ps.
 set delay_masters {HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
@@ -211,9 +213,13 @@ set die_top [expr {[[$clock_block getDieArea] yMax] / double($clock_dbu)}]
 
 # clk_core trunk
 # The root buffer stands under the port, and the trunk runs down the west half of the spine
-# with a buffer at each tile row's clock pins. Each row has two taps off its trunk buffer,
-# one for the two tiles' clock pins and one for the registers nearest to that row, and the
-# north band's registers have a tap at the root. Registers are assigned by position, because
+# with a buffer at each tile row's clock pins and one midway between rows. Each row's trunk
+# buffer drives a tap beside each of its two tiles' clock pins and one for the registers
+# nearest to that row, and the north band's registers have a tap at the root. With one tap in
+# the spine for both tiles of a row and no buffer between rows, the trunk's stages were
+# wire-bound (70 ps of slew at each trunk buffer, 131 ps at the tile pins) and 1.33 times
+# slower at SS than at FF, against 1.70 for the registers' branches, so that the tiles'
+# registers came about 85 ps after the top's at FF (R32's clock stage). Registers are assigned by position, because
 # the placer spreads the load merge and the broadcast registers down the spine and the
 # channels.
 set core_net [[$clock_block findBTerm clk_core] getNet]
@@ -244,11 +250,23 @@ move_sinks $north_registers $tap
 lappend core_taps clk_core_tap_north
 foreach row {0 1 2 3} {
   set y [lindex $row_clock_y $row]
+  if {$row > 0} {
+    set y_mid [expr {($y + [lindex $row_clock_y [expr {$row - 1}]]) / 2.0}]
+    set trunk [clock_buffer clk_core_trunk_mid$row $trunk_master $core_x $y_mid $trunk]
+  }
   set trunk [clock_buffer clk_core_trunk$row $trunk_master $core_x $y $trunk]
-  set tap [clock_buffer clk_core_tap_tiles$row $tile_tap_master $core_x [expr {$y - 2.0}] $trunk]
-  move_sinks [lindex $tile_pins $row] $tap
-  lappend core_taps clk_core_tap_tiles$row
-  lappend tile_taps clk_core_tap_tiles$row
+  foreach pin [lindex $tile_pins $row] {
+    set inst [$pin getInst]
+    regexp {u_tile([0-7])$} [$inst getName] -> index
+    lassign [$pin getAvgXY] found px py
+    set px [expr {$px / double($clock_dbu)}]
+    set py [expr {$py / double($clock_dbu)}]
+    set tx [expr {$index < 4 ? $px + 3.0 : $px - 3.0}]
+    set tap [clock_buffer clk_core_tap_tile$index $tile_tap_master $tx $py $trunk]
+    move_sinks [list $pin] $tap
+    lappend core_taps clk_core_tap_tile$index
+    lappend tile_taps clk_core_tap_tile$index
+  }
   if {[llength [lindex $row_registers $row]]} {
     set tap [clock_buffer clk_core_tap_row$row $trunk_master $core_x [expr {$y + 2.0}] $trunk]
     move_sinks [lindex $row_registers $row] $tap
@@ -259,7 +277,7 @@ foreach row {0 1 2 3} {
 # tm_clk trunk
 # The cell bus has a tap at the root for stage 1 in the north band and one at the end of a
 # trunk down the east half of the spine for stage 2 in the south band. The trunk has a
-# buffer at each tile row, as clk_core's has.
+# buffer at each tile row and one midway between rows, as clk_core's has.
 set cellbus_net [[$clock_block findBTerm tm_clk] getNet]
 set cellbus_x [expr {$spine_x + 3.0}]
 set north_gates {}
@@ -276,7 +294,12 @@ set trunk [clock_buffer tm_clk_root $trunk_master $cellbus_x [expr {$die_top - 6
 set tap [clock_buffer tm_clk_tap_north $trunk_master [expr {$cellbus_x + 4.0}] [expr {$die_top - 8.0}] $trunk]
 move_sinks $north_gates $tap
 foreach row {0 1 2 3} {
-  set trunk [clock_buffer tm_clk_trunk$row $trunk_master $cellbus_x [lindex $row_clock_y $row] $trunk]
+  set y [lindex $row_clock_y $row]
+  if {$row > 0} {
+    set y_mid [expr {($y + [lindex $row_clock_y [expr {$row - 1}]]) / 2.0}]
+    set trunk [clock_buffer tm_clk_trunk_mid$row $trunk_master $cellbus_x $y_mid $trunk]
+  }
+  set trunk [clock_buffer tm_clk_trunk$row $trunk_master $cellbus_x $y $trunk]
 }
 set tap [clock_buffer tm_clk_tap_south $trunk_master $cellbus_x 5.0 $trunk]
 move_sinks $south_gates $tap
@@ -284,8 +307,8 @@ set cellbus_taps {tm_clk_tap_north tm_clk_tap_south}
 
 # trees below the taps
 # A net behind a clock gate gets a tree only when it is listed, so every gated net of the
-# cell bus is listed with the taps. The tiles' taps are left out: each drives its row's two
-# clock pins itself, where the tree builder had put two more buffers and 65 ps (R31).
+# cell bus is listed with the taps. The tiles' taps are left out: each drives its tile's
+# clock pin itself, where the tree builder had put two more buffers and 65 ps (R31).
 set tree_nets $cellbus_taps
 foreach tap $core_taps {
   if {$tap ni $tile_taps} {
