@@ -137,6 +137,12 @@ R31  spray_top   782d74e      detailed place    +24.0     0         -     -     
 R31  spray_top   782d74e      clock tree        +3.7      0         -27   -         -         6,911       44,507
 R31  spray_top   782d74e      global route,     -0.5      -0.002    -101  0         -         6,971       44,893
                               repaired
+R32  spray_top   effff7b      detailed place    +24.0     0         -     -         -         5,501       26,315
+R32  spray_top   effff7b      clock tree        +12.0     0         -8    -         -         6,862       43,750
+R32  spray_top   effff7b      global route,     -13.9     -0.026    -36   0         -         6,922       44,133
+                              repaired
+R32  spray_top   effff7b      detailed route,   -5.4      -0.015    -135  -         0         6,922       44,133
+                              sign-off SS
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -261,3 +267,5 @@ input bound and useful skew after the tree; C is A's clock-stage database taken 
 global-route stage of b96fe5f, which adds setup repair there. A's detailed route was stopped.
 R31 is the top from synthesis to global route against the views of R29's routed tile (record
 "The top against the routed tile's views"); its hold figures are at FF.
+R32 is the top from synthesis to sign-off against the views of R30's routed tile, with an SLVT
+trunk (record "The top with an SLVT trunk against R30's routed tile"); hold at FF.
