@@ -108,3 +108,14 @@ c97cbc6 puts a trunk buffer midway between tile rows, a tap beside each tile's c
 extracted figures in the clock-wire estimate. The first two, run from R32's placement in scratch
 with the old estimate, gave hold +4.2 ps after the clock stage with 41,600 cells (R32: -7.6 ps,
 43,750), and after global-route repair -5.6 ps setup and -32.4 ps hold (R32: -13.9 and -35.8 ps).
+
+c97cbc6 itself, with the new estimate, was run from R32's placement through global route in a
+separate build (not routed in detail): the taps then balance at about 780 ps, since the
+estimated trunk reaches tile 7's pin after 508 ps at SS, and after the stage's repair hold is
+-56.0 ps at FF (37,947 cells). At global route, after repair, ``clk_core`` reads -53.9 ps (TNS
+-0.18 ns), ``tm_clk`` -16.1 ps, and hold -56.3 ps, with 38,327 cells and SLVT 4.6%. The trunk
+stays wire-bound with a buffer every 80 um, so the tiles' pins keep a larger share of
+corner-independent delay than the registers' branches. The next change to try is a trunk whose
+delay the tiles and the registers share: the registers' taps fed from the trunk's far end, or
+a trunk on wide M7 wires with a non-default rule, so that wire delay is small against the
+buffers' at every corner.
