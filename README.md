@@ -21,7 +21,7 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
   - electrical: 26 slew pins at SS, worst 0.384 ns.
   - ir: 8.57% (VDD) and 9.52% (VSS) against 1.6%, at the north band's cell-bus stage 1 and along the spine.
 
-  Record "The top with an SLVT trunk against R30's routed tile". c97cbc6 changes the top's clock tree for the hold miss; that change has not been routed.
+  Record "The top with an SLVT trunk against R30's routed tile". c97cbc6 changes the top's clock tree for the hold miss: a trunk buffer between tile rows, a tap at each tile pin and the extracted wire estimate. It has been run through global route only, where it reads hold -56.0 ps at FF after the tree and setup -53.9 ps after repair.
 - **Not run at either level in this state:** the top's drc (R18's layout failed four V1 and M1 rules, since cut in the floorplan), the flat own checks (skew, flat timing), and a whole sign-off run of either level.
 
 ## Targets and results
