@@ -119,3 +119,13 @@ corner-independent delay than the registers' branches. The next change to try is
 delay the tiles and the registers share: the registers' taps fed from the trunk's far end, or
 a trunk on wide M7 wires with a non-default rule, so that wire delay is small against the
 buffers' at every corner.
+
+Flat skew
+---------
+
+The project's own skew check (``scripts/check_flat.py skew``, func, SS and FF, four threads)
+read sign-off's final netlists and SPEF of R30's tile and R32's top, 89,124 registers, every
+net annotated. It fails its 100 ps bound at both corners: 239.8 ps at SS, from
+``u_quantize.credit_q[112]`` (earliest) to ``row_quadrant_q[4]`` (latest), both top registers,
+and 270.0 ps at FF, from the same register to one of tile 7's in-flight count registers. Each
+session took about 30 minutes and held up to 34.5 GB. Flat timing was not run.

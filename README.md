@@ -49,7 +49,7 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 | SLVT share | at most 32% of cells | 8.24% over the routed block, eight R12 tiles and the R18 top (own check); 4.9% of the routed tile's cells (R29, 940c5cf) | own check on the R18 and R12 databases, f8d9afd; R29 flow report |
 | RTL line and branch coverage | 90% | 99.3% lines, 99.1% branches (tile); 99.4% and 99.1% (top) | sign-off coverage on the merged RTL, 39f64c9; the top again at e3edc11 |
 | mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 100% and 90% (top); the loop compare's survivor is caught by the threshold edges of `test=credits`, and the three left are reset and link-state terms that no port shows (record "Testbench, mutants and coverage") | sign-off mutants, e3edc11 |
-| `clk_core` skew, flat | at most 100 ps | 216.5 ps at SS in func over 57,732 registers, from `row_quadrant_q[5]` (earliest) to a register of tile 4 (latest); FF not run | R18, own check (`make check-skew`, SS only) at 6d32cde |
+| `clk_core` skew, flat | at most 100 ps | 239.8 ps at SS and 270.0 ps at FF in func over 89,124 registers, earliest `u_quantize.credit_q[112]` at both; latest the top register `row_quadrant_q[4]` at SS and a register of tile 7 at FF (R32 top with R30 tiles, sign-off's netlists and SPEF); R18: 216.5 ps at SS | own check `scripts/check_flat.py skew` (func, SS and FF) on R30 and R32 sign-off outputs, 5e6685a; R18 at 6d32cde |
 | IR drop, DRC, LVS | see the specification | tile: IR 0.59% (VDD) and 0.68% (VSS) against 0.8%, DRC and LVS pass (R30); top: IR 8.57% (VDD) and 9.52% (VSS) against 1.6%, worst in the north band's top rows, LVS passes (R32); top DRC not run on R32 (R18's layout failed four V1 and M1 rules over 504 of 2,520 windows, since cut in the floorplan) | R30 sign-off, b96fe5f; R32 sign-off, effff7b; R24 on R18 |
 | sign-off verdict, tile | SIGNOFF PASS | not reached: R30's run was stopped in the timing audit; slack and size are open on `signoff/pending`, the other finished checks pass. R29's whole run read SIGNOFF FAIL on pending rows, then removed | R30 sign-off, b96fe5f; R29 full sign-off, 940c5cf |
 
