@@ -128,4 +128,4 @@ read sign-off's final netlists and SPEF of R30's tile and R32's top, 89,124 regi
 net annotated. It fails its 100 ps bound at both corners: 239.8 ps at SS, from
 ``u_quantize.credit_q[112]`` (earliest) to ``row_quadrant_q[4]`` (latest), both top registers,
 and 270.0 ps at FF, from the same register to one of tile 7's in-flight count registers. Each
-session took about 30 minutes and held up to 34.5 GB. Flat timing was not run.
+session took 41 (SS) and 21 minutes (FF); one sample of the SS session read 34.5 GB. Flat timing was not run.
