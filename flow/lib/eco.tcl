@@ -87,6 +87,69 @@ proc vt_swap_round {limit} {
   return $swapped
 }
 
+# Every hold path under the margin has up to two of its cells swapped to the slower
+# threshold-voltage twin (SLVT to LVT, LVT to RVT), nearest the endpoint first, where the
+# cell's output keeps the setup reserve. The capture register is left alone. Like the swaps
+# for setup, this needs no new wires.
+proc hold_vt_round {margin setup_reserve per_path} {
+  global physical_dont_use_patterns
+  set path_ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  set paths {}
+  foreach path_end $path_ends {
+    set pins {}
+    foreach point [get_property $path_end points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend paths $pins
+  }
+  set cells [dict create]
+  set unrepaired 0
+  foreach pins $paths {
+    set found 0
+    foreach pin [lreverse [lrange $pins 0 end-1]] {
+      if {$found >= $per_path} break
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $cells $name]} {
+        incr found
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin] == 0
+          && [regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin] == 0} continue
+      set barred 0
+      foreach pattern $physical_dont_use_patterns {
+        if {[string match $pattern $twin]} {
+          set barred 1
+        }
+      }
+      if {$barred || ![llength [get_lib_cells -quiet */$twin]]} continue
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup < $setup_reserve} continue
+      dict set cells $name [list $cell $twin]
+      incr found
+    }
+    if {$found == 0} {
+      incr unrepaired
+    }
+  }
+  dict for {name entry} $cells {
+    lassign $entry cell twin
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  }
+  puts "hold vt swap: [llength $paths] endpoints under $margin ps, [dict size $cells] cells slowed,\
+    $unrepaired without a cell to slow"
+  return [dict size $cells]
+}
+
+proc report_worst {label} {
+  puts [format "eco: %s: setup %.1f ps (SS), hold %.1f ps (FF), setup TNS %.1f ps" $label \
+    [worst_slack -corner $::slow_corner -max] [worst_slack -corner $::fast_corner -min] \
+    [total_negative_slack -max]]
+}
+
 # repairs on extracted wires
 global_route -start_incremental
 source flow/$level/eco.tcl
@@ -102,6 +165,12 @@ for {set round 0} {$round < $eco_vt_swap_rounds} {incr round} {
 # the resizer's estimates are made again after swaps of its own, and the wires read back
 if {$swaps > 0} {
   time_extracted $build_dir/5_route.spef
+  report_worst "after $swaps swaps for setup"
+}
+for {set round 0} {$round < $eco_hold_vt_rounds} {incr round} {
+  if {[hold_vt_round $eco_hold_margin $hold_setup_reserve 2] == 0} break
+  time_extracted $build_dir/5_route.spef
+  report_worst "after hold swap round [expr {$round + 1}]"
 }
 if {$eco_repair_setup ne "none"} {
   repair_timing -setup -skip_last_gasp {*}$eco_repair_setup
@@ -219,8 +288,9 @@ connect_supplies
 # detailed routing of the changed nets
 # A pin that the router still finds without an access point has its cell's nets' wires
 # removed, and the route runs again, up to three times.
+# With no cell new, resized or moved, every wire stands and the router is not run.
 set_thread_count $route_threads
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
   set failed [catch {detailed_route -output_drc $report_dir/5_2_eco.drc.rpt -save_guide_updates \
     -verbose 1 -droute_end_iter 16} message]
   if {!$failed} break
