@@ -27,8 +27,8 @@ VIEWS_FLOW := $(LIBRARY) flow/lib/views.tcl
 CTS_FLOW := $(LIBRARY) flow/lib/cts.tcl flow/lib/useful_skew.tcl flow/lib/hold.tcl flow/lib/pdn.tcl
 GRT_FLOW := $(LIBRARY) flow/lib/grt.tcl flow/lib/hold.tcl flow/lib/pdn.tcl
 ROUTE_FLOW := $(LIBRARY) flow/lib/route.tcl
-ECO_FLOW := $(LIBRARY) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/hold.tcl flow/lib/pdn.tcl
-FINISH_FLOW := $(LIBRARY) flow/lib/finish.tcl flow/lib/pdn.tcl
+ECO_FLOW := $(LIBRARY) flow/lib/names.tcl flow/lib/clock_balance.tcl flow/lib/extract.tcl flow/lib/extracted.tcl flow/lib/eco.tcl flow/lib/eco_report.tcl flow/lib/hold.tcl flow/lib/pdn.tcl
+FINISH_FLOW := $(LIBRARY) flow/lib/names.tcl flow/lib/finish.tcl flow/lib/pdn.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -198,6 +198,8 @@ $(2)/5_2_eco.odb: $(2)/5_2_eco.stamp
 	    | tee -a $(2)/logs/5_2_eco.log > $(2)/reports/5_2_eco.stopped.txt; \
 	  cp $(2)/5_route.odb $$@; \
 	fi
+	LEVEL=$(1) BUILD_DIR=$(2) STAGE=5_2_eco $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(2)/logs/5_2_eco.extract_after.log
+	LEVEL=$(1) BUILD_DIR=$(2) $(OPENROAD) flow/lib/eco_report.tcl 2>&1 | tee $(2)/logs/5_2_eco.report.log
 
 $(2)/6_final.stamp: $(FINISH_FLOW) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE | $(2)/5_2_eco.odb
 	$$(stamp)

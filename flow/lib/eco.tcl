@@ -1,4 +1,5 @@
 source flow/lib/open.tcl
+source flow/lib/names.tcl
 source flow/lib/reports.tcl
 source flow/lib/pdn.tcl
 source flow/lib/hold.tcl
@@ -10,38 +11,13 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 
 read_libraries_corners [list $slow_corner $fast_corner]
 read_db $build_dir/5_route.odb
+# as the extraction session did, so that the SPEF's names match
+rename_nets_like_instances
 set_wire_parasitics
 apply_dont_use
 set_routing_layers -signal $lowest_signal_layer-$max_routing_layer -clock $clock_layers
 
-# timing on extracted wires, the SPEF read for each corner as sign-off reads its own
-# The resizer estimates the nets that it changes from placement.
-proc time_extracted {spef} {
-  global func_sdc scan_enable_port slow_corner fast_corner
-  estimate_parasitics -placement
-  foreach corner [list $slow_corner $fast_corner] {
-    read_spef -corner $corner $spef
-  }
-  set ::clock_tree_built 1
-  read_constraints $func_sdc
-  unset_case_analysis [get_ports $scan_enable_port]
-  set_propagated_clock [all_clocks]
-}
-
-proc report_eco {stage} {
-  global report_dir clocks slow_corner fast_corner
-  set channel [open $report_dir/$stage.slack.txt w]
-  foreach name [list $slow_corner $fast_corner] {
-    puts $channel [format "%-22s %.1f" setup_${name}_ps [worst_slack -corner $name -max]]
-    puts $channel [format "%-22s %.1f" hold_${name}_ps [worst_slack -corner $name -min]]
-  }
-  puts $channel [format "%-22s %.1f" setup_tns_ps [total_negative_slack -max]]
-  puts $channel [format "%-22s %.1f" hold_tns_ps [total_negative_slack -min]]
-  close $channel
-  puts [exec cat $report_dir/$stage.slack.txt]
-  report_stage $stage $clocks
-  report_check_types -max_slew -max_capacitance -violators > $report_dir/$stage.electrical.txt
-}
+source flow/lib/extracted.tcl
 
 time_extracted $build_dir/5_route.spef
 report_eco 5_2_eco_before
@@ -52,6 +28,12 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Registers and clock gates keep their threshold voltage: their twins' clock pins differ in
+# capacitance, so a swap moves the clock tree's arrivals. On the tile (R35), 2,094 register swaps
+# moved the extracted arrivals by up to 23 ps, which timing in the stage's own session did not
+# show (worst hold at FF -0.0 ps there, -20.9 ps on the written database's extraction).
+set eco_register_pattern {^(DFF|SDF|DHL|DLL|ICG|ASYNC)}
 
 # Every cell on a failing setup path that has a faster threshold-voltage twin is swapped to it.
 # The twins share outline and pins, so the swap needs no new wires.
@@ -66,6 +48,7 @@ proc vt_swap_round {limit} {
       if {[get_property $pin is_port]} continue
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
+      if {[regexp $::eco_register_pattern $master]} continue
       if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin]} continue
       set barred 0
       foreach pattern $physical_dont_use_patterns {
@@ -117,6 +100,7 @@ proc hold_vt_round {margin setup_reserve per_path} {
         continue
       }
       set master [get_property $cell ref_name]
+      if {[regexp $::eco_register_pattern $master]} continue
       if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin] == 0
           && [regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin] == 0} continue
       set barred 0
@@ -151,8 +135,22 @@ proc report_worst {label} {
 }
 
 # repairs on extracted wires
-global_route -start_incremental
 source flow/$level/eco.tcl
+# The global router's incremental mode routes again every net at a changed cell when it ends,
+# and removes that net's detailed wires, a threshold-voltage swap included: on the tile (R35)
+# 7,575 nets of swapped cells were left without wires. It is opened only when cells are to be
+# added or resized, and its nets are then routed again in detail.
+set eco_route [expr {[llength $eco_clock_taps] > 0 || $eco_repair_design || $eco_repair_setup ne "none"
+  || $eco_hold_rounds > 0 || $eco_repair_hold ne "none"}]
+if {$eco_route} {
+  global_route -start_incremental
+}
+if {[llength $eco_clock_taps]} {
+  source flow/lib/clock_balance.tcl
+  balance_clock_taps $eco_clock_taps $eco_clock_delay_masters $build_dir/5_route.spef \
+    $report_dir/5_2_eco.taps.txt
+  report_worst "after the taps' balance"
+}
 if {$eco_repair_design} {
   repair_design -slew_margin 0 -cap_margin 0
 }
@@ -282,15 +280,19 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $swapped cells swapped in threshold voltage, $changed new, resized or moved, [dict size $nets] nets, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $report_dir/5_2_eco.congestion.rpt
+if {$eco_route} {
+  global_route -end_incremental -congestion_report_file $report_dir/5_2_eco.congestion.rpt
+} elseif {[dict size $nets] > 0} {
+  error "[dict size $nets] nets changed with no cell to be added or resized"
+}
 connect_supplies
 
 # detailed routing of the changed nets
 # A pin that the router still finds without an access point has its cell's nets' wires
 # removed, and the route runs again, up to three times.
-# With no cell new, resized or moved, every wire stands and the router is not run.
+# Without the incremental global route, every wire stands and the router is not run.
 set_thread_count $route_threads
-for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
+for {set attempt 1} {$eco_route} {incr attempt} {
   set failed [catch {detailed_route -output_drc $report_dir/5_2_eco.drc.rpt -save_guide_updates \
     -verbose 1 -droute_end_iter 16} message]
   if {!$failed} break
@@ -321,9 +323,5 @@ for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
 }
 set_thread_count 4
 write_stage 5_2_eco
-
-# the result on wires extracted once the database is written
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_eco.spef
-time_extracted $build_dir/5_2_eco.spef
-report_eco 5_2_eco
+# The result is extracted and timed from the written database in sessions of their own
+# (flow/lib/extract.tcl and flow/lib/eco_report.tcl), as sign-off extracts it.

@@ -1,9 +1,11 @@
 source flow/lib/open.tcl
+source flow/lib/names.tcl
 source flow/lib/reports.tcl
 source flow/lib/pdn.tcl
 
 read_libraries $slow_corner
 read_db $build_dir/5_2_eco.odb
+rename_nets_like_instances
 
 # filler in every gap of every row
 # Each threshold voltage has its own implant layer, so each has its own fillers.

@@ -1,4 +1,6 @@
 # repairs on the routed tile, timed on its extracted wires
+# The tile's own tree is not balanced again here.
+set eco_clock_taps {}
 # Sign-off's electrical check passed on the routed tile (R33), and the stage's slew repair
 # changed nothing there.
 set eco_repair_design 0
