@@ -136,24 +136,70 @@ proc report_worst {label} {
 
 # repairs on extracted wires
 source flow/$level/eco.tcl
+
+# A swap between threshold voltages keeps the cell's outline and pins.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
+# legalize the new and resized cells only
+# Every other cell, a swapped one included, is held where it is, so that the router keeps its
+# wires. Where the held cells leave no room, every cell may move.
+proc legalize_changed {} {
+  global before block place_max_displacement report_dir
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  set failed [catch {detailed_placement -max_displacement $place_max_displacement} message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "eco: legalization with the other cells held failed ($message), so every cell may move"
+    detailed_placement -max_displacement $place_max_displacement
+  }
+  set violations [check_placement -verbose -report_file_name $report_dir/5_2_eco.placement.txt]
+  if {$violations ne "" && $violations != 0} {
+    error "$violations placement violations, see $report_dir/5_2_eco.placement.txt"
+  }
+}
+
 # The global router's incremental mode routes again every net at a changed cell when it ends,
 # and removes that net's detailed wires, a threshold-voltage swap included: on the tile (R35)
-# 7,575 nets of swapped cells were left without wires. It is opened only when cells are to be
-# added or resized, and its nets are then routed again in detail.
-set eco_route [expr {[llength $eco_clock_taps] > 0 || $eco_repair_design || $eco_repair_setup ne "none"
-  || $eco_hold_rounds > 0 || $eco_repair_hold ne "none"}]
-if {$eco_route} {
+# 7,575 nets of swapped cells were left without wires, and on the top (R34) the mode's maze
+# routing ran 35 minutes without an end on the nets of 4,147 swaps and 5,949 new cells. So the
+# swaps are made outside it, and it is opened once for the taps' balance and the slew repair,
+# and once for the setup and hold repairs, each only when it has work.
+# the global router's layer adjustments of the global-route stage
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set eco_route 0
+if {[llength $eco_clock_taps] || $eco_repair_design} {
+  set eco_route 1
   global_route -start_incremental
+  if {[llength $eco_clock_taps]} {
+    source flow/lib/clock_balance.tcl
+    balance_clock_taps $eco_clock_taps $eco_clock_delay_masters $build_dir/5_route.spef \
+      $report_dir/5_2_eco.taps.txt
+  }
+  if {$eco_repair_design} {
+    repair_design -slew_margin 0 -cap_margin 0
+  }
+  legalize_changed
+  global_route -end_incremental -congestion_report_file $report_dir/5_2_eco.congestion_clock.rpt
+  time_extracted $build_dir/5_route.spef
+  report_worst "after the taps' balance and the slew repair"
 }
-if {[llength $eco_clock_taps]} {
-  source flow/lib/clock_balance.tcl
-  balance_clock_taps $eco_clock_taps $eco_clock_delay_masters $build_dir/5_route.spef \
-    $report_dir/5_2_eco.taps.txt
-  report_worst "after the taps' balance"
-}
-if {$eco_repair_design} {
-  repair_design -slew_margin 0 -cap_margin 0
-}
+
 set swaps 0
 for {set round 0} {$round < $eco_vt_swap_rounds} {incr round} {
   set swapped [vt_swap_round $eco_vt_swap_limit]
@@ -170,47 +216,24 @@ for {set round 0} {$round < $eco_hold_vt_rounds} {incr round} {
   time_extracted $build_dir/5_route.spef
   report_worst "after hold swap round [expr {$round + 1}]"
 }
-if {$eco_repair_setup ne "none"} {
-  repair_timing -setup -skip_last_gasp {*}$eco_repair_setup
-}
-if {$eco_hold_rounds > 0} {
-  repair_hold_rounds $eco_hold_margin $hold_buffer $hold_setup_reserve $eco_hold_rounds
-} elseif {$eco_repair_hold ne "none"} {
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_hold
-}
 
-# legalize the new and resized cells only
-# Every other cell is held where it is, so that the router keeps its wires. Where the held
-# cells leave no room, every cell may move.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
+set repair_window [expr {$eco_repair_setup ne "none" || $eco_hold_rounds > 0 || $eco_repair_hold ne "none"}]
+if {$repair_window} {
+  set eco_route 1
+  global_route -start_incremental
+  if {$eco_repair_setup ne "none"} {
+    repair_timing -setup -skip_last_gasp {*}$eco_repair_setup
   }
-}
-set failed [catch {detailed_placement -max_displacement $place_max_displacement} message]
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-if {$failed} {
-  puts "eco: legalization with the other cells held failed ($message), so every cell may move"
-  detailed_placement -max_displacement $place_max_displacement
-}
-set violations [check_placement -verbose -report_file_name $report_dir/5_2_eco.placement.txt]
-if {$violations ne "" && $violations != 0} {
-  error "$violations placement violations, see $report_dir/5_2_eco.placement.txt"
+  if {$eco_hold_rounds > 0} {
+    repair_hold_rounds $eco_hold_margin $hold_buffer $hold_setup_reserve $eco_hold_rounds
+  } elseif {$eco_repair_hold ne "none"} {
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_hold
+  }
+  legalize_changed
 }
 
 # the wires of every net at a new, resized or moved cell are routed again
 # A swap between threshold voltages keeps the cell's outline and pins, so its wires stay.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
-  return $base
-}
 set changed 0
 set changed_insts {}
 set swapped 0
@@ -280,9 +303,10 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $swapped cells swapped in threshold voltage, $changed new, resized or moved, [dict size $nets] nets, $destroyed wires removed"
-if {$eco_route} {
+if {$repair_window} {
   global_route -end_incremental -congestion_report_file $report_dir/5_2_eco.congestion.rpt
-} elseif {[dict size $nets] > 0} {
+}
+if {!$eco_route && [dict size $nets] > 0} {
   error "[dict size $nets] nets changed with no cell to be added or resized"
 }
 connect_supplies

@@ -14,7 +14,12 @@ set eco_repair_design 1
 set eco_vt_swap_rounds 3
 set eco_vt_swap_limit 2000
 set eco_repair_setup {-repair_tns 0 -max_passes 20 -skip_buffer_removal}
+# Hold is not repaired here yet: with the tiles' taps late at FF against the registers' (the
+# trunk's delay scales less between corners than the registers' branches), hold after the
+# taps' balance was -53.6 ps at FF, and with repair_timing's hold buffers and the swaps' nets
+# (5,949 cells new, resized or moved) the global router's incremental mode ran 35 minutes
+# without an end (R34).
 set eco_hold_margin 10
 set eco_hold_vt_rounds 0
 set eco_hold_rounds 0
-set eco_repair_hold {-max_buffer_percent 60}
+set eco_repair_hold none
