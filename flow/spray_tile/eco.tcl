@@ -13,7 +13,8 @@ set eco_repair_setup none
 # their route stopped on DRT-1231, so hold is repaired by slower threshold-voltage twins,
 # which keep every wire.
 set eco_hold_margin 10
-set eco_hold_vt_rounds 4
+# A third round slowed 3 cells and a fourth none (R35), at about 9 minutes a round.
+set eco_hold_vt_rounds 2
 set eco_hold_rounds 0
 set eco_repair_hold none
 # The tile is mostly LVT, and its failing paths run through the winner-select OR tree, so
