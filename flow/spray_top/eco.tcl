@@ -1,6 +1,6 @@
 # repairs on the routed top, timed on its extracted wires
 # The clock stage balances its taps on estimated wires, and the routed trunk departs from the
-# estimate: R32's tiles came late, R34's taps spread over 47 ps at SS and 123 ps at FF, the
+# estimate: R32's tiles came late, R34's taps spread over 47 ps at SS and 141 ps at FF, the
 # tiles' taps latest at FF. flow/lib/clock_balance.tcl balances the taps again on extracted
 # wires, but with the balance and a slew and setup repair in R34 (69 cells new, resized or
 # moved), the router ended at 811 violations from its third pass on (410 shorts and 245
