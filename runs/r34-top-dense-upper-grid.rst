@@ -69,4 +69,70 @@ stage after detailed routing is meant to take the rest on extracted wires.
 
 The detailed route (eight threads) was killed by the kernel for memory twice, beside the tile's
 sign-off run, the second time after ten minutes at 29 GB while the tile's timing audit held
-about 17 GB. R34 therefore has no routed top, no repair stage and no sign-off.
+about 17 GB.
+
+Detailed route
+--------------
+
+Run again alone at twelve threads from the same global route, the detailed route took 51 min 32 s
+in nine passes (9,442, 825, 585, 55, 33, 26, 17, 17 and 0 violations), peak 36.0 GB, with a
+scratch repair run of the tile (about 8 GB) beside it.
+
+Repair stage
+------------
+
+The repair stage ran four times on the routed top. Its timing before any change is the routed top
+on wires extracted in a session of their own, both corners loaded.
+
+1. At 5c4295a's stage, the SPEF reader dropped 1,001 internal nodes (STA-1652) of the nets that
+   the clock stage names after their buffers (``clk_core_trunk3``, ``tm_clk_tap_north``): a node
+   ``NET:N`` is read as pin N of an instance of the same name. The trunk and taps then lost their
+   wires, and the routed top read -304.3 ps setup. Stopped; since dc4cf27 such nets are renamed
+   (``_net``) before each extraction, 93 on this top.
+2. With the names apart, the routed top reads:
+
+   ====================  ============  ============
+   Corner                Setup         Hold
+   ====================  ============  ============
+   SS                    -69.2 ps      -28.3 ps
+   FF                    +156.0 ps     -89.4 ps
+   TNS                   -575.7 ps     -82.9 ns
+   ====================  ============  ============
+
+   The taps (``reports/5_2_eco.taps.txt``, mean latency of each tap's registers and tile pins,
+   the tiles with their own insertion delay of 272.2 ps at SS and 188.6 ps at FF) spread from
+   733.1 to 780.3 ps at SS (47 ps) but from 373.8 to 515.2 ps at FF (141 ps), the north
+   registers' tap earliest and the last tile row's latest. The clock stage had them all within
+   774.0 to 789.6 ps at SS. The tiles' branches are trunk wire and the tile's own tree, whose
+   delay falls less from SS to FF than the register branches' buffers.
+
+   The new taps' balance measured an SLVT HB4xp67 at 58.4 ps (SS) and 29.7 ps (FF), and an SLVT
+   BUFx2 at 9.0 and 5.6 ps, and padded every tap to the count that left the smaller of its SS and
+   FF remainders. That spread the taps over 116 ps at SS (776.9 to 892.6 ps) and 63 ps at FF:
+   setup -167.4 ps, hold -53.6 ps at FF. 4,149 swaps to SLVT then gave setup -6.3 ps. The hold
+   repair's buffers and the swaps' nets (5,949 cells new, resized or moved) kept the global
+   router's incremental mode 35 minutes in its maze routing without an end, and the run was
+   stopped.
+3. At 3ceb1ee the swaps were made outside that mode, with the balance and a slew repair (18
+   buffers) inside it, and no hold repair: 69 cells new, resized or moved, 134 nets routed again.
+   The first detailed route stopped on DRT-1231 at ``u_cellbus.gen_segment[1].data1_q[10]``'s
+   SE pin; with that cell's five wires removed the second ran 16 passes and ended at 811
+   violations from its third pass on (410 shorts, 245 metal spacing, 113 end-of-line keep-out,
+   19 cut spacing, 19 end-of-line spacing, 5 cut shorts; 223 on M2, 310 on M3), along the spine
+   and in the bands (x 200 to 300 um). The routed top had none there. The database was not kept
+   and the cause is not yet known.
+4. At 9d94be1, threshold voltages only, so that every routed wire stands: 259 cells to SLVT for
+   setup (44 failing endpoints; a second round found none) and 88 to slower twins for hold
+   (3,381 of 3,462 hold paths under 10 ps have no cell to slow with 40 ps of setup to spare).
+   The written database, extracted and timed in sessions of their own:
+
+   ====================  ============  ============
+   Corner                Setup         Hold
+   ====================  ============  ============
+   SS                    +0.1 ps       -28.2 ps
+   FF                    +165.6 ps     -89.4 ps
+   TNS                   0             -82.8 ns
+   ====================  ============  ============
+
+   38,348 cells, 6,512.8 um2, SLVT 4.9%. The final stage and GDS followed (the GDS with R33's
+   tile). This is R34's final database.

@@ -157,6 +157,15 @@ R34  spray_top   d37f03f      detailed place    +24.0     0         -     -     
 R34  spray_top   d37f03f      clock tree        +2.3      0         -56   -         -         6,449       37,947
 R34  spray_top   d37f03f      global route,     -12.2     -0.088    -46   0         -         6,513       38,348
                               repaired
+R34  spray_top   d37f03f      detailed route    -69.2     -0.58     -89   -         0         6,513       38,348
+                              (repair stage's
+                              extraction)
+R34  spray_top   9d94be1      repair stage,     +0.1      0         -89   -         -         6,513       38,348
+                              threshold
+                              voltages only
+R35  spray_tile  b2b053f      repair stage,     -27.7     -0.56     -3.0  -         -         16,427      125,836
+                              threshold
+                              voltages only
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -286,5 +295,11 @@ trunk (record "The top with an SLVT trunk against R30's routed tile"); hold at F
 R33 is the tile rebuilt from its RTL on a new build folder with the flow of R30 and a repair
 stage after detailed routing, whose route stopped on DRT-1231 and was not kept (record "The tile
 rebuilt from its RTL, with the repair stage on extracted wires"); its routed row is sign-off's.
-R34 is the top against R33's tile views with M8 and M9 pairs every 6.25 um, through global route
-(record "The top with a dense M8 and M9 grid against R33's tile"); hold at its worst corner.
+R34 is the top against R33's tile views with M8 and M9 pairs every 6.25 um (record "The top with a
+dense M8 and M9 grid against R33's tile"); hold at its worst corner. Its routed row is the repair
+stage's timing of the routed top on wires extracted in a session of their own, and its repair
+stage row the same after the stage's threshold-voltage swaps (9d94be1), both with both corners
+loaded.
+R35 is the tile's repair stage by threshold-voltage swaps on R33's routed tile (record "The tile's
+repair stage by threshold-voltage swaps"), its written database extracted and timed in sessions
+of their own; hold at FF.

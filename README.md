@@ -11,17 +11,17 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 
 <img src="runs/spray_tile_route.png" width="240" alt="spray_tile after routing">
 
-*`spray_tile` routed (run R30, b96fe5f): RVT cells in blue, LVT in green (the scan flops among them), SLVT in red. The top routed against R30's tile views (R32, effff7b), with the tiles in grey, is in `runs/spray_top_route.png`; the static IR maps of both levels are `runs/spray_tile_ir_*.png` (R30) and `runs/spray_top_ir_*.png` (R32).*
+*`spray_tile` routed (run R30, b96fe5f): RVT cells in blue, LVT in green (the scan flops among them), SLVT in red. The top routed against R33's tile views with the dense M8 and M9 grid (R34, 9d94be1), with the tiles in grey, is in `runs/spray_top_route.png`; the static IR maps of both levels are `runs/spray_tile_ir_*.png` (R30) and `runs/spray_top_ir_*.png` (R32).*
 
 **The design is not signed off.**
 
-- **Tile (R33, 7cbb862).** Rebuilt from its RTL on a new machine, equal to R30 to the cell through detailed routing (0 violations after six passes, 44 minutes at twelve threads). The new repair stage on extracted wires read exactly R30's sign-off timing, swapped 2,637 cells to SLVT and left 62 of 659 setup endpoints failing, but its route of the changed nets stopped on DRT-1231, so the tile was finished unrepaired. Its whole sign-off run (`--record`, every check, both modes, 1 h 34 min) reads SIGNOFF OPEN with 25 checks passing (record "The tile rebuilt from its RTL, with the repair stage on extracted wires"). Open on `signoff/pending`: slack (setup -100.9 ps at SS in func over 659 endpoints, TNS -7.6 ns, from the stamp's gated winner register through the winner-select OR tree into `tmd_desc`; hold -3.4 ps at FF on 14 endpoints) and size (114,720 cells against 78,000). IR 0.59% (VDD) and 0.68% (VSS) against 0.8%; DRC, LVS, electrical and gatesim pass.
-- **Top (R34, d37f03f).** Built through global routing against R33's tile views, with c97cbc6's clock tree and M8 and M9 pairs every 6.25 um (record "The top with a dense M8 and M9 grid against R33's tile"): `clk_core` -12.2 ps and `tm_clk` +3.9 ps after global-route repair, hold -45.5 ps at an egress-state input. A static analysis of the placed top puts the new grid's worst drop at 0.86% (VDD) and 0.89% (VSS) where R32's grid read 2.79% and 3.26% under the same load; with sign-off's load it is expected near 2.2 to 2.4%, still over 1.6%. Its detailed route was killed for memory beside the tile's sign-off and was not run again, so the last routed and signed-off top is R32 (effff7b, record "The top with an SLVT trunk against R30's routed tile"):
-  - slack: setup -5.4 ps; hold -43.6 ps at SS, -89.4 ps at TT and -134.7 ps at FF at the tiles' inputs. Sign-off's extraction reads the routed trunk 2.5 times heavier than the clock stage's estimate.
-  - electrical: 26 slew pins at SS, worst 0.384 ns.
-  - ir: 8.57% (VDD) and 9.52% (VSS) against 1.6%, at the north band's cell-bus stage 1 and along the spine.
-  - LVS passes; drc was not run on R32.
-- **Not run in this state:** the top's route, repair stage and sign-off, the top's drc, and the flat own checks (skew, flat timing), which read both levels' sign-off outputs.
+- **Tile (R35, b2b053f).** R33's routed tile (rebuilt from its RTL, equal to R30 to the cell) through the repair stage, which now changes only threshold voltages, so that no wire is routed again: 2,115 cells to SLVT on failing setup paths and 605 to slower twins on short hold paths, registers and clock gates left alone (record "The tile's repair stage by threshold-voltage swaps"). Its whole sign-off run (`--record`, every check, both modes): TILE_VERDICT. Open on `signoff/pending`: slack (setup -27.7 ps at SS in func over 79 endpoints, TNS -0.56 ns, through the in-flight count's update; hold -3.0 ps at FF on 9 endpoints, TNS -8.3 ps) and size (114,720 cells against 78,000). R33 missed setup by 100.9 ps (TNS -7.6 ns).
+- **Top (R34, 9d94be1).** Against R33's tile views, with c97cbc6's clock tree and M8 and M9 pairs of 2 um every 6.25 um (record "The top with a dense M8 and M9 grid against R33's tile"). Routed with no violation (nine passes, 52 minutes at twelve threads); the repair stage swapped 341 cells in threshold voltage. Sign-off (`--only`, every check but drc and the function checks, whose last top runs passed on this RTL):
+  - slack: setup met at every corner; hold -30.4 ps at SS (277 endpoints), -44.2 ps at TT (1,487) and -85.5 ps at FF (1,872, TNS -66.3 ns), func and shift, at the tiles' inputs and the remote-load inputs. The routed taps spread over 47 ps at SS but 141 ps at FF, the tiles' taps latest at FF, since the tiles' branches (trunk wire and the tile's own tree) slow less from FF to SS than the registers' buffers do.
+  - electrical: 23 slew pins at SS (worst 0.359 ns at `cr_bytes[195]`'s D pin), 1 at TT.
+  - ir: TOP_IR against 1.6%, with the tiles counted at their own run's 80.1 mW each (0.769 W in all on VDD); R32's grid read 8.57% and 9.52% with the tiles' power left out.
+  - TOP_OTHERS
+- **Not run in this state:** the top's drc, the flat own checks (skew, flat timing), and a balance of the top's clock taps on extracted wires, which the repair stage has (`flow/lib/clock_balance.tcl`) but keeps off: with it, the router left 811 violations along the spine (R34).
 
 ## Targets and results
 
