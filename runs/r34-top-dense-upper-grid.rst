@@ -136,3 +136,44 @@ on wires extracted in a session of their own, both corners loaded.
 
    38,348 cells, 6,512.8 um2, SLVT 4.9%. The final stage and GDS followed (the GDS with R33's
    tile). This is R34's final database.
+
+Sign-off
+--------
+
+``signoff run signoff/spray_top.toml --only`` with every check but drc, rtl and the function checks
+(bench, coverage, mutants, gatesim), at 9d94be1 with eight jobs, on the final
+database, against R33's tile views and GDS; 1 h 37 min. Verdict SIGNOFF FAIL, from clocks, which
+had no pending row; the row is now listed.
+
+=============  ========  ================================================================
+Check          Result    Figures
+=============  ========  ================================================================
+slack          open      setup met at SS, TT and FF; hold -30.4 ps at SS (277 of 12,926
+                         endpoints), -44.2 ps at TT (1,487) and -85.5 ps at FF (1,872, TNS
+                         -66.3 ns), func and shift, at the tiles' inputs
+                         (``ing7_valid[0]`` into tile 7 at FF) and the remote-load inputs
+clocks         fail      port skew: ``clk_core`` 45.2 ps (SS), 43.6 ps (TT), 50.2 ps (FF)
+                         against 42 ps; ``tm_clk`` 131.5, 116.4 and 106.5 ps against
+                         45.5 ps, worst the cell bus's stage-1 valid register
+electrical     open      23 slew pins at SS, 1 at TT; worst 0.359 ns at ``cr_bytes[195]``
+ir             open      2.44% on VDD at tile 6's supply pins (412.6, 244.0 um), 2.66% on
+                         VSS at tile 3's (112.5, 84.5 um), against 1.6%; 0.769 W on VDD,
+                         each tile counted at its own run's 80.1 mW
+levels         open      the tile's whole run (R33) reads SIGNOFF OPEN
+others         pass      lock, design, size, structure, equiv, crossings, placement,
+                         grid, macros, routing, power, lvs, corners, parasitics, sdc,
+                         constrained, exceptions
+=============  ========  ================================================================
+
+IR. With the tiles' power now in the load (R32's solver total was 129 mW, this one 769 mW), the
+new grid reads 2.44% and 2.66% where R32's read 8.57% and 9.52% without the tiles. The worst
+points are the tiles' supply pins on the spine side (pictures ``runs/spray_top_ir_VDD.png`` and
+``_VSS.png``, drawn by ``scripts/ir_map.py`` at 4 um bins). M7 (every 10.8 um) and M5 and M6
+(5.4 um) are unchanged, and their share of the drop at the tiles' pins was not measured.
+
+Hold and clocks. Both come from the taps' spread at FF (141 ps, the tiles' taps latest) and from
+the clock stage's balance on estimated wires. The repair stage's balance on extracted wires
+brought hold at FF to -53.6 ps before any hold repair, but its routing did not converge (run 3
+above); a balance without the slew repair's long new nets is the next thing to try.
+
+Not run: drc (R18's layout took 2 h 10 min), the flat own checks.

@@ -15,12 +15,13 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 
 **The design is not signed off.**
 
-- **Tile (R35, b2b053f).** R33's routed tile (rebuilt from its RTL, equal to R30 to the cell) through the repair stage, which now changes only threshold voltages, so that no wire is routed again: 2,115 cells to SLVT on failing setup paths and 605 to slower twins on short hold paths, registers and clock gates left alone (record "The tile's repair stage by threshold-voltage swaps"). Its whole sign-off run (`--record`, every check, both modes): TILE_VERDICT. Open on `signoff/pending`: slack (setup -27.7 ps at SS in func over 79 endpoints, TNS -0.56 ns, through the in-flight count's update; hold -3.0 ps at FF on 9 endpoints, TNS -8.3 ps) and size (114,720 cells against 78,000). R33 missed setup by 100.9 ps (TNS -7.6 ns).
-- **Top (R34, 9d94be1).** Against R33's tile views, with c97cbc6's clock tree and M8 and M9 pairs of 2 um every 6.25 um (record "The top with a dense M8 and M9 grid against R33's tile"). Routed with no violation (nine passes, 52 minutes at twelve threads); the repair stage swapped 341 cells in threshold voltage. Sign-off (`--only`, every check but drc and the function checks, whose last top runs passed on this RTL):
+- **Tile (R35, b2b053f).** R33's routed tile (rebuilt from its RTL, equal to R30 to the cell) through the repair stage, which now changes only threshold voltages, so that no wire is routed again: 2,115 cells to SLVT on failing setup paths and 605 to slower twins on short hold paths, registers and clock gates left alone (record "The tile's repair stage by threshold-voltage swaps"). Its whole sign-off run (`--record`, every check, both modes, in a worktree of b2b053f on the same build) had passed every check that had ended when this was written, but slack; its verdict is in the closing section of its record. Open on `signoff/pending`: slack (setup -27.7 ps at SS in func over 79 endpoints, TNS -0.56 ns, through the in-flight count's update; hold -3.0 ps at FF on 9 endpoints, TNS -8.3 ps) and size (114,720 cells against 78,000). R33 missed setup by 100.9 ps (TNS -7.6 ns).
+- **Top (R34, 9d94be1).** Against R33's tile views, with c97cbc6's clock tree and M8 and M9 pairs of 2 um every 6.25 um (record "The top with a dense M8 and M9 grid against R33's tile"). Routed with no violation (nine passes, 52 minutes at twelve threads); the repair stage swapped 341 cells in threshold voltage. Sign-off (`--only`, every check but drc, rtl and the function checks, whose last top runs passed on this RTL):
   - slack: setup met at every corner; hold -30.4 ps at SS (277 endpoints), -44.2 ps at TT (1,487) and -85.5 ps at FF (1,872, TNS -66.3 ns), func and shift, at the tiles' inputs and the remote-load inputs. The routed taps spread over 47 ps at SS but 141 ps at FF, the tiles' taps latest at FF, since the tiles' branches (trunk wire and the tile's own tree) slow less from FF to SS than the registers' buffers do.
   - electrical: 23 slew pins at SS (worst 0.359 ns at `cr_bytes[195]`'s D pin), 1 at TT.
-  - ir: TOP_IR against 1.6%, with the tiles counted at their own run's 80.1 mW each (0.769 W in all on VDD); R32's grid read 8.57% and 9.52% with the tiles' power left out.
-  - TOP_OTHERS
+  - ir: 2.44% on VDD (at tile 6's supply pins) and 2.66% on VSS (tile 3's) against 1.6%, with the tiles counted at their own run's 80.1 mW each (0.769 W in all on VDD); R32's grid read 8.57% and 9.52% with the tiles' power left out.
+  - clocks fails on port skew: `clk_core`'s port registers stand up to 50.2 ps off the mean (at FF) against 42 ps, and `tm_clk`'s up to 131.5 ps (the cell bus's free stage-1 valid register, at SS) against 45.5 ps.
+  - routing, LVS, grid, macros, power (0.769 W), equiv, structure, crossings, placement, parasitics, corners, sdc, constrained and exceptions pass; levels is open on the tile's open run.
 - **Not run in this state:** the top's drc, the flat own checks (skew, flat timing), and a balance of the top's clock taps on extracted wires, which the repair stage has (`flow/lib/clock_balance.tcl`) but keeps off: with it, the router left 811 violations along the spine (R34).
 
 ## Targets and results
@@ -31,13 +32,13 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 | `clk_core` setup and hold, tile, after the clock tree and global-route repair | - | R30: -46.4 ps, TNS -9.5 ns, hold +2.4 ps after the tree with useful skew (95335f0); -67.8 ps, TNS -21.7 ns, hold 0.0 ps after global-route setup repair, SLVT 6.8% (b96fe5f). 940c5cf (R29): -55.2 ps, TNS -22.2 ns after the tree, hold -27.1 ps at a chain head, SLVT 4.9%; -74.9 ps, TNS -58.5 ns at global route and -74.7 ps, TNS -63.0 ns, hold -28.5 ps after its repair, the failing paths losing about 60 ps to the free tree's skew. Before, bdd9b64: -120.2 ps, TNS -125.8 ns after the tree, hold -39.8 ps at a chain head, SLVT 5.0%; -152.0 ps, TNS -170.0 ns at global route and -151.1 ps, TNS -167.6 ns, hold -40.8 ps after its repair (R28). Mask and member registers alone on the free clock: -133.9 ps, TNS -137.8 ns after the tree (a scan input to its chain head; -130.7 ps between registers, from the gated threshold copies), hold -24.5 ps; -235.9 ps, TNS -186.1 ns after global-route repair (R28, between aed5843 and a021869). aed5843: -182.2 ps and -210.6 ps (R28). Before: reworked loop: -242.7 ps, TNS -368.6 ns after the tree, with hold repaired in rounds to three chain heads (-31.6 ps); -268.8 ps, TNS -403.2 ns after global-route repair, hold -63.0 ps on the chain heads with global-route parasitics | R29, 940c5cf; R28, bdd9b64; R25, c5c324b and f9176da |
 | `clk_core` setup and hold at SS, tile, after global-route repair, before the loop's rework | - | -783 ps, TNS -1,489 ns, 2,354 endpoints; hold -30.6 ps (scan inputs) | R12, c097f67 |
 | `clk_core` setup, tile, routed, reworked loop | not negative at SS, TT and FF | sign-off slack check alone: setup -256.8 ps (SS, TNS -382.2 ns over 2,699 endpoints, the loop), -70.0 ps (TT) and -36.9 ps (FF) on scan inputs; hold -24.2 ps (SS) on three scan inputs, both modes. The flow's own final report reads -10.4 ps at SS, not explained | R25, sign-off --only slack at 19e9617 |
-| `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | R33 (the tile rebuilt, equal to R30): setup -100.9 ps at SS (659 of 21,212 endpoints, TNS -7.6 ns; stamp winner register into the `tmd_desc` register), met at TT (+104.7 ps) and FF (+150.3 ps); hold +7.1 ps (SS), +0.5 ps (TT), -3.4 ps (FF, 14 endpoints). R29: setup -90.9 ps (TNS -39.3 ns), hold -22.8 ps on the chain heads; R12: setup -838 ps | R33 sign-off, 7cbb862; R30 sign-off (stopped in the timing audit), b96fe5f; R29 sign-off, 940c5cf |
+| `clk_core` setup and hold, tile, routed, sign-off | not negative at SS, TT and FF | R35 (R33's routed tile, 2,720 cells swapped in threshold voltage by the repair stage, no wire changed): setup -27.7 ps at SS (79 of 21,212 endpoints, TNS -0.56 ns, in-flight count update), hold -3.0 ps at FF (9 endpoints). R33 (the tile rebuilt, equal to R30): setup -100.9 ps at SS (659 of 21,212 endpoints, TNS -7.6 ns; stamp winner register into the `tmd_desc` register), met at TT (+104.7 ps) and FF (+150.3 ps); hold +7.1 ps (SS), +0.5 ps (TT), -3.4 ps (FF, 14 endpoints). R29: setup -90.9 ps (TNS -39.3 ns), hold -22.8 ps on the chain heads; R12: setup -838 ps | R35 sign-off, b2b053f; R33 sign-off, 7cbb862; R30 sign-off (stopped in the timing audit), b96fe5f; R29 sign-off, 940c5cf |
 | detailed-routing violations, tile | 0 | 0 after six passes (48 min 53 s at ten threads, 36.9 GB; R30 C, b96fe5f); 0 after six passes (1 h 39 min, 37.6 GB), the reworked loop; 0 after five passes before the rework | R25, f9176da; R12, 29c46f9 |
 | `clk_core` and `tm_clk` setup at SS, top, at placement | -42 and -45 ps or better | both met: `clk_core` +24.9 ps, `tm_clk` +18.2 ps, 26,434 cells, SLVT 0.0%, with a load broadcast register per tile row, against views of R25's tile with its clock tree and hold repair; +0.7 ps with one broadcast register for all tiles, 27,489 cells, SLVT 0.8% (views of main's tile with a scratch clock tree); -84.9 ps, TNS -2.4 ns before the credit registers moved toward their tiles. Against R12's routed tile: -113.8 ps on one endpoint (`scan_out[49]`, since bounded at 200 ps), `tm_clk` +171.9 ps | R26, eaf6055; R23, 29f165e; R20, 3d5973a; R17, 1bc4976 |
 | `clk_core` and `tm_clk` setup at SS, top, after the clock tree | - | R32 (SLVT trunk, views of R30's routed tile): `clk_core` +12.0 ps, `tm_clk` +78.1 ps, hold -7.6 ps at FF, 43,750 cells, SLVT 1.9%, latency about 590 ps (R31: about 750). both met: `clk_core` +0.2 ps (an egress-state port into its register), `tm_clk` +75.4 ps; hold -26.0 ps at FF (`ing3_tx_ready` into tile 3) after 18,317 hold buffers; 45,861 cells, SLVT 1.4%, against views of R25's tile. With one broadcast register for all eight tiles: -99.6 ps, TNS -23.2 ns, `tm_clk` -20.0 ps (R23). Against R12's routed tile: -159.4 ps, TNS -2.3 ns, `tm_clk` +101.8 ps; hold -1.6 ps after 16,011 hold buffers | R32, effff7b; R26, eaf6055; R23, 7c06fb6; R17, 8b1ade9 |
 | global-route overflow, top | 0 | 0 (R32, effff7b: after repair `clk_core` -13.9 ps, TNS -26 ps, `tm_clk` +140.9 ps, hold -35.8 ps at FF, 44,133 cells, SLVT 2.1%). 0 with a load broadcast register per tile row, against R25's tile views; after the stage's repair `clk_core` -18.2 ps, TNS -2.3 ns (egress-state ports into their input registers), `tm_clk` +84.0 ps, hold -88.3 ps at FF (ready inputs into the tiles, not repaired at this stage), 46,234 cells, SLVT 3.1%. Against R12's tile: 0; `clk_core` -157.8 ps, TNS -2.5 ns, `tm_clk` -1.8 ps, 43,371 cells, SLVT 2.0% | R32, effff7b; R26, ff8b0de; R17, 0b89fa5 |
-| setup and hold, top, routed, sign-off | not negative at SS, TT and FF | setup -5.4 ps at SS (5 endpoints, TNS -15.1 ps), `tm_clk` met; hold -43.6 ps (SS), -89.4 ps (TT), -134.7 ps (FF, 1,570 endpoints) at the tiles' inputs and the credit-return inputs, against R30's tile views. R18 (R12's tile): setup -153.5 ps, hold -46.4 ps (SS) | R32 sign-off without drc, effff7b; R18 sign-off, f8d9afd |
-| detailed-routing violations, top | 0 | 0 after eight passes (44 min at eight threads, 31.2 GB); R18: 34 M2 spacing markers after 16 passes | R32, effff7b; R18, f487f9a |
+| setup and hold, top, routed, sign-off | not negative at SS, TT and FF | R34 (R33's tile views, dense grid, threshold-voltage repair): setup met at every corner; hold -30.4 ps (SS), -44.2 ps (TT), -85.5 ps (FF, 1,872 endpoints, TNS -66.3 ns) at the tiles' inputs; clocks' port skew fails (`clk_core` 50.2 ps against 42, `tm_clk` 131.5 ps against 45.5). R32: setup -5.4 ps at SS (5 endpoints, TNS -15.1 ps), `tm_clk` met; hold -43.6 ps (SS), -89.4 ps (TT), -134.7 ps (FF, 1,570 endpoints) at the tiles' inputs and the credit-return inputs, against R30's tile views. R18 (R12's tile): setup -153.5 ps, hold -46.4 ps (SS) | R34 sign-off without drc, 9d94be1; R32 sign-off without drc, effff7b; R18 sign-off, f8d9afd |
+| detailed-routing violations, top | 0 | 0 after nine passes (52 min at twelve threads, 36.0 GB; R34, d37f03f); 0 after eight passes (44 min at eight threads, 31.2 GB); R18: 34 M2 spacing markers after 16 passes | R32, effff7b; R18, f487f9a |
 | descriptors per cycle, lowest tile, virus | 2.0 | 2.000 | bench `test=virus`, e189e4c |
 | egress state to tile load registers | at most 6 cycles | 4 cycles | bench `test=load_latency`, e189e4c |
 | own sprays to in-flight counts | 1 cycle | 1 cycle (model comparison) | every bench run, e189e4c |
@@ -49,7 +50,7 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 | RTL line and branch coverage | 90% | 99.3% lines, 99.1% branches (tile); 99.4% and 99.1% (top) | sign-off coverage on the merged RTL, 39f64c9; the top again at e3edc11 |
 | mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 100% and 90% (top); the loop compare's survivor is caught by the threshold edges of `test=credits`, and the three left are reset and link-state terms that no port shows (record "Testbench, mutants and coverage") | sign-off mutants, e3edc11 |
 | `clk_core` skew, flat | at most 100 ps | 239.8 ps at SS and 270.0 ps at FF in func over 89,124 registers, earliest `u_quantize.credit_q[112]` at both; latest the top register `row_quadrant_q[4]` at SS and a register of tile 7 at FF (R32 top with R30 tiles, sign-off's netlists and SPEF); R18: 216.5 ps at SS | own check `scripts/check_flat.py skew` (func, SS and FF) on R30 and R32 sign-off outputs, 5e6685a; R18 at 6d32cde |
-| IR drop, DRC, LVS | see the specification | tile: IR 0.59% (VDD) and 0.68% (VSS) against 0.8%, DRC and LVS pass (R30); top: IR 8.57% (VDD) and 9.52% (VSS) against 1.6%, worst in the north band's top rows, LVS passes (R32); top DRC not run on R32 (R18's layout failed four V1 and M1 rules over 504 of 2,520 windows, since cut in the floorplan) | R30 sign-off, b96fe5f; R32 sign-off, effff7b; R24 on R18 |
+| IR drop, DRC, LVS | see the specification | tile: IR 0.59% (VDD) and 0.68% (VSS) against 0.8%, DRC and LVS pass (R30); top: IR 2.44% (VDD) and 2.66% (VSS) against 1.6% with the tiles' 80.1 mW each counted, at the tiles' supply pins, LVS and routing pass (R34, dense M8 and M9 grid); R32: 8.57% and 9.52% without the tiles' power; top DRC not run on R34 or R32 (R18's layout failed four V1 and M1 rules over 504 of 2,520 windows, since cut in the floorplan) | R30 sign-off, b96fe5f; R34 sign-off, 9d94be1; R32 sign-off, effff7b; R24 on R18 |
 | sign-off verdict, tile | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack and size are open on `signoff/pending` (R33, the whole run with `--record`, 1 h 34 min). R30's run was stopped in the timing audit; R29's read SIGNOFF FAIL on pending rows, then removed | R33 sign-off, 7cbb862; R30, b96fe5f; R29, 940c5cf |
 
 ## Use
