@@ -177,3 +177,26 @@ brought hold at FF to -53.6 ps before any hold repair, but its routing did not c
 above); a balance without the slew repair's long new nets is the next thing to try.
 
 Not run: drc (R18's layout took 2 h 10 min), the flat own checks.
+
+Own checks
+----------
+
+Run at bdf3d44 and after on R34's final top, R33's final tile and sign-off's outputs (R33 tile
+run in ``build/signoff/spray_tile``, this run's top in ``build/signoff-top-r34``):
+
+=============  ======  ==============================================================
+Check          Result  Figures
+=============  ======  ==============================================================
+slvt           pass    tile 6.83%, top 4.93%, block 6.76% against 32%
+utilization    pass    R33's tile 52.3% against 56% (16,522.7 of 31,567.4 um2)
+channels       pass    widest 10.13 um against 12 um
+ir-clock       fail    5.60% against 1.6%: the top's drop at the tiles' supply pins
+                       4.68% (tile 2, supply loss plus ground rise) against 1.0%, at
+                       its own clock cells 4.08%, inside the tile at its clock cells
+                       0.92% against 0.6%
+=============  ======  ==============================================================
+
+ir-clock first stopped, as it should, on the tree builder's dummy loads (``clkload*``,
+CKINVDCx5p33), a cell kind that it did not know; it now passes them as clock inverters. The
+load-latency check needs the top's bench log, which this run did not make, and the flat checks
+(skew, flat timing) were not run.

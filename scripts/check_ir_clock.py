@@ -16,7 +16,8 @@ VOLTAGE_COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", 
 
 # clock roles of the kit's cells: the pins that pass a clock on, or none for a sink
 PASSING = [
-    (re.compile(r"(BUF|HB\d|INV)\w*_ASAP7_75t_(R|L|SL)$"), {"A": "Y"}),
+    # CKINVDC: the tree builder's dummy loads (clkload*), clock inverters whose output is free
+    (re.compile(r"(BUF|HB\d|INV|CKINVDC)\w*_ASAP7_75t_(R|L|SL)$"), {"A": "Y"}),
     (re.compile(r"ICG\w*_ASAP7_75t_(R|L|SL)$"), {"CLK": "GCLK"}),
 ]
 SINK = re.compile(r"(A?S?DFF|SDF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
