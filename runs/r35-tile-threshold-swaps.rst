@@ -68,6 +68,33 @@ Faults found
   legalization, and its fallback database was discarded. Runs since then read their scripts
   from a separate worktree of a commit.
 
+Sign-off
+--------
+
+``signoff run signoff/spray_tile.toml --record -j 4``, every check, both modes, in a worktree of
+b2b053f whose build folder holds the third run's repair stage, final database, GDS and views
+over R33's earlier stages; 1 h 45 min, beside the top's sign-off. Verdict SIGNOFF OPEN: 25
+checks pass, size and slack are open. runs/signoff.csv is this run's.
+
+=============  ========  ================================================================
+Check          Result    Figures
+=============  ========  ================================================================
+slack          open      setup -27.7 ps at SS in func (79 of 21,212 endpoints, 0.56 ns in
+                         all), from ``u_inflight.uplinks[20].views[0].view[1]`` through
+                         16 levels into ``u_inflight.count[0][4]``; TT and FF met; hold
+                         -3.0 ps at FF in func and shift (9 endpoints, 8.3 ps in all),
+                         ``stamp_desc[15]`` into ``tmd_desc[12]``'s scan input
+size           open      114,740 cells against 78,000
+ir             pass      4.13 mV (0.59%) on VDD, 4.72 mV (0.67%) on VSS against 0.8%
+power          pass      80.3 mW
+others         pass      lock, design, structure, equiv, crossings, placement, grid, bench,
+                         coverage, lvs, parasitics, electrical, corners, rtl, gatesim,
+                         drc, mutants, exceptions, constrained, clocks, sdc, routing, goals
+=============  ========  ================================================================
+
+The main build folder keeps R33's finished tile, against whose views R34's top was built and
+signed off; the committed flow now builds this tile.
+
 Still open
 ----------
 

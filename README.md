@@ -15,7 +15,7 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 
 **The design is not signed off.**
 
-- **Tile (R35, b2b053f).** R33's routed tile (rebuilt from its RTL, equal to R30 to the cell) through the repair stage, which now changes only threshold voltages, so that no wire is routed again: 2,115 cells to SLVT on failing setup paths and 605 to slower twins on short hold paths, registers and clock gates left alone (record "The tile's repair stage by threshold-voltage swaps"). Its whole sign-off run (`--record`, every check, both modes, in a worktree of b2b053f on the same build) had passed every check that had ended when this was written, but slack; its verdict is in the closing section of its record. Open on `signoff/pending`: slack (setup -27.7 ps at SS in func over 79 endpoints, TNS -0.56 ns, through the in-flight count's update; hold -3.0 ps at FF on 9 endpoints, TNS -8.3 ps) and size (114,720 cells against 78,000). R33 missed setup by 100.9 ps (TNS -7.6 ns).
+- **Tile (R35, b2b053f).** R33's routed tile (rebuilt from its RTL, equal to R30 to the cell) through the repair stage, which now changes only threshold voltages, so that no wire is routed again: 2,115 cells to SLVT on failing setup paths and 605 to slower twins on short hold paths, registers and clock gates left alone (record "The tile's repair stage by threshold-voltage swaps"). Its whole sign-off run (`--record`, every check, both modes, 1 h 45 min) reads SIGNOFF OPEN with 25 checks passing; IR 0.59% (VDD) and 0.67% (VSS) against 0.8%, 80.3 mW; DRC, LVS, electrical, clocks and gatesim pass. Open on `signoff/pending`: slack (setup -27.7 ps at SS in func over 79 endpoints, TNS -0.56 ns, through the in-flight count's update; hold -3.0 ps at FF on 9 endpoints, TNS -8.3 ps) and size (114,720 cells against 78,000). R33 missed setup by 100.9 ps (TNS -7.6 ns).
 - **Top (R34, 9d94be1).** Against R33's tile views, with c97cbc6's clock tree and M8 and M9 pairs of 2 um every 6.25 um (record "The top with a dense M8 and M9 grid against R33's tile"). Routed with no violation (nine passes, 52 minutes at twelve threads); the repair stage swapped 341 cells in threshold voltage. Sign-off (`--only`, every check but drc, rtl and the function checks, whose last top runs passed on this RTL):
   - slack: setup met at every corner; hold -30.4 ps at SS (277 endpoints), -44.2 ps at TT (1,487) and -85.5 ps at FF (1,872, TNS -66.3 ns), func and shift, at the tiles' inputs and the remote-load inputs. The routed taps spread over 47 ps at SS but 141 ps at FF, the tiles' taps latest at FF, since the tiles' branches (trunk wire and the tile's own tree) slow less from FF to SS than the registers' buffers do.
   - electrical: 23 slew pins at SS (worst 0.359 ns at `cr_bytes[195]`'s D pin), 1 at TT.
@@ -51,7 +51,7 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 | mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 100% and 90% (top); the loop compare's survivor is caught by the threshold edges of `test=credits`, and the three left are reset and link-state terms that no port shows (record "Testbench, mutants and coverage") | sign-off mutants, e3edc11 |
 | `clk_core` skew, flat | at most 100 ps | 239.8 ps at SS and 270.0 ps at FF in func over 89,124 registers, earliest `u_quantize.credit_q[112]` at both; latest the top register `row_quadrant_q[4]` at SS and a register of tile 7 at FF (R32 top with R30 tiles, sign-off's netlists and SPEF); R18: 216.5 ps at SS | own check `scripts/check_flat.py skew` (func, SS and FF) on R30 and R32 sign-off outputs, 5e6685a; R18 at 6d32cde |
 | IR drop, DRC, LVS | see the specification | tile: IR 0.59% (VDD) and 0.68% (VSS) against 0.8%, DRC and LVS pass (R30); top: IR 2.44% (VDD) and 2.66% (VSS) against 1.6% with the tiles' 80.1 mW each counted, at the tiles' supply pins, LVS and routing pass (R34, dense M8 and M9 grid); R32: 8.57% and 9.52% without the tiles' power; top DRC not run on R34 or R32 (R18's layout failed four V1 and M1 rules over 504 of 2,520 windows, since cut in the floorplan) | R30 sign-off, b96fe5f; R34 sign-off, 9d94be1; R32 sign-off, effff7b; R24 on R18 |
-| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack and size are open on `signoff/pending` (R33, the whole run with `--record`, 1 h 34 min). R30's run was stopped in the timing audit; R29's read SIGNOFF FAIL on pending rows, then removed | R33 sign-off, 7cbb862; R30, b96fe5f; R29, 940c5cf |
+| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack (-27.7 ps, -3.0 ps hold) and size are open on `signoff/pending` (R35, b2b053f, the whole run with `--record`, 1 h 45 min). R33: the same 25 (R33, the whole run with `--record`, 1 h 34 min). R30's run was stopped in the timing audit; R29's read SIGNOFF FAIL on pending rows, then removed | R35 sign-off, b2b053f; R33 sign-off, 7cbb862; R30, b96fe5f; R29, 940c5cf |
 
 ## Use
 
