@@ -64,7 +64,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make -j2 ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants) at both levels, the tile through detailed placement, the top's synthesis, the early constraint checks of both levels, and the floorplan and scan check with its bad-input case |
 | `make tile-place`, `make top-place` | a level through placement, saving a database after each stage in `build/LEVEL/` |
 | `make check-floorplan` | the floorplan and scan check on the placed databases |
-| `make tile-gds`, `make tile-views`, `make top-gds` | the clock tree, global and detailed routing, the repair stage on extracted wires (`5_2_eco`: slew, SLVT swaps on failing setup paths, setup repair at the top, hold at SS and FF, and the changed nets routed again), fill and GDS of a level, and the tile's LEF and Liberty (one session for each of SS, TT and FF) |
+| `make tile-gds`, `make tile-views`, `make top-gds` | the clock tree, global and detailed routing, the repair stage on extracted wires (`5_2_eco`: SLVT swaps on failing setup paths and slower twins on short hold paths, which change no wire; a balance of the top's clock taps, slew, setup and hold repairs with the changed nets routed again are in the stage but off at both levels; the result extracted and timed in sessions of their own), fill and GDS of a level, and the tile's LEF and Liberty (one session for each of SS, TT and FF) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the project's own checks and the simulations; it fails if any part fails, and takes hours |
 | `make signoff-tile`, `make signoff-top` | one level's GDS and its `signoff run` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks (SLVT share, skew, utilization, channels, load latency, IR at clock cells, flat timing) on the final databases and sign-off's outputs, and each check on its bad inputs |
