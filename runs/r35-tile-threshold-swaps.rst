@@ -65,7 +65,7 @@ Faults found
   database was kept.
 * **Script changed under a run.** A third attempt, on the main build, read its script while
   the script was being edited: OpenROAD sources a script a command at a time. It stopped at
-  legalization, and its fallback database was discarded. Runs since then read their scripts
+  legalization, and its fallback database was discarded. The third run read its scripts
   from a separate worktree of a commit.
 
 Sign-off
