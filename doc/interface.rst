@@ -36,7 +36,8 @@ Bits      Field         Meaning
 101:96    uplink        chosen uplink, 0 to 63
 113:102   psn           path sequence number of the uplink
 116:114   tile_id       tile number, 0 to 7
-118:117   quadrant_id   value of the ``quadrant_id`` strap
+118:117   quadrant_id   value of the ``quadrant_id`` strap; descriptors that leave before a reset
+                        reaches the tile carry the value from before a change
 119       restart       first descriptor to this uplink since its sequence numbers restarted
 120       fallback      no uplink of the group was eligible, so the mask alone was used
 121       unroutable    the descriptor was not sprayed and changed no state
@@ -195,30 +196,32 @@ The tile registers each partner's ready, so it acts on the link state of the cyc
 the TM link goes down in cycle *c*, the descriptors in L, S, P and the output register in cycle
 *c* + 1 are discarded, and the output register may still show valid in cycles *c* and *c* + 1,
 which the TM ignores because its side is already down. A configuration write takes effect when
-the TM link was up in the cycle before its L cycle. An ingress credit pulse in the first cycle
-after the partner lowers its ready is ignored by the partner.
+the TM link was up in the cycle before its L cycle. An ingress credit pulse in cycles *c* and
+*c* + 1, when the partner lowers its ready in cycle *c*, is ignored by the partner.
 
 The tile's ready outputs are low while its logic is in reset and for the first 16 cycles after,
-so that a partner always sees a link down of at least 16 cycles. A partner must hold its own
-ready low for at least 16 cycles each time it lowers it, for the same reason. A shorter drop could
-leave a descriptor sent on an old credit, and a credit too many, across the restart.
+and high from the 17th, so that a partner always sees a link down of at least 16 cycles. A
+partner must hold its own ready low for at least 16 cycles each time it lowers it, for the same
+reason. A shorter drop could leave a descriptor sent on an old credit, and a credit too many,
+across the restart.
 
 Ingress link
 ~~~~~~~~~~~~
 
 A descriptor presented in cycle *c* is accepted when the link is up in cycle *c*. It is written
-into the lane's 8-entry FIFO in cycle *c* + 1 and can leave it from cycle *c* + 2. The tile drives
-``ing_credit[k]`` high in the cycle after each FIFO entry of lane *k* is freed while the link is
-up, and after link-up for each entry that was free. Entries that hold descriptors when the link
-goes down are kept and processed, and their credits are granted at the next link-up once they
-drain. A descriptor sent without a credit into a full FIFO is lost.
+into the lane's 8-entry FIFO in cycle *c* + 1 and can leave it from cycle *c* + 2. When the link
+is first up in cycle *c*, ``ing_credit[k]`` pulses from cycle *c* + 2, once a cycle, until each
+entry of lane *k* that was free has been granted; an entry freed meanwhile adds one to the credits
+still owed. When none is owed, the pulse comes in the cycle after an entry is freed. Entries that
+hold descriptors when the link goes down are kept and processed, and their credits are granted
+at the next link-up once they drain. A descriptor sent without a credit into a full FIFO is lost.
 
 TM link
 ~~~~~~~
 
 The tile counts TM credits per lane, at most 31, and ignores credits beyond that. A ``tmd_credit[k]`` pulse in cycle *c* adds one
 credit from cycle *c* + 2. A descriptor leaves the FIFO in the first cycle *q*, from two cycles after it was presented, in
-which the TM link is up and the lane's credit count is above 0, and it takes one credit. It is in L in *q* + 1, S in
+which the TM link was up in cycle *q* - 1 and the lane's credit count is above 0, and it takes one credit. It is in L in *q* + 1, S in
 *q* + 2, P in *q* + 3, and on ``tmd_valid[k]``/``tmd_desc`` in *q* + 4. The stages after the
 FIFO never stall. A lane's descriptors leave in the order they arrived. The lanes are
 independent.
@@ -347,7 +350,7 @@ Pin                                    Dir    Function
 
 Every tile input is registered at the pin and every output is driven by a register. The ready
 outputs, ``tmd_valid`` and ``ing_credit`` also take ``rst_n`` directly, so they are low from the
-first cycle in which ``rst_n`` is low. The tile
+first cycle in which the tile is in reset. The tile
 is in reset in the cycle after ``rst_n`` is low. The load on ``bc_load`` in cycle *t* is used by
 descriptors in S in cycle *t* + 1. A credit return on ``cr_*`` in cycle *t* reaches the counts in
 cycle *t* + 2.
