@@ -14,6 +14,9 @@ OWN_TIMEOUT ?= 900
 # about 700,000 cells flat, read once for each mode and corner
 OWN_FLAT_SESSION_TIMEOUT ?= 3600
 OWN_FLAT_TIMEOUT ?= 14400
+# sessions side by side, and threads in each; one SS session of R32 read 34.5 GB
+OWN_FLAT_JOBS ?= 1
+OWN_FLAT_THREADS ?= 2
 
 OWN_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 OWN_CHECKS := check-slvt check-skew check-utilization check-channels check-load-latency check-ir-clock check-flat-timing
@@ -52,7 +55,8 @@ check-ir-clock:
 	  --tile $(OWN_SIGNOFF_TILE) --top $(OWN_SIGNOFF_TOP) --liberty $(OWN_IR_LIBERTY) --tiles $(OWN_TILES)
 
 OWN_FLAT = --tile $(OWN_SIGNOFF_TILE) --top $(OWN_SIGNOFF_TOP) --sdc func=$(OWN_SDC_FUNC) --sdc shift=$(OWN_SDC_SHIFT) \
-  --corners $(OWN_FLAT_CORNERS) --tiles $(OWN_TILES) --timeout $(OWN_FLAT_SESSION_TIMEOUT)
+  --corners $(OWN_FLAT_CORNERS) --tiles $(OWN_TILES) --timeout $(OWN_FLAT_SESSION_TIMEOUT) \
+  --jobs $(OWN_FLAT_JOBS) --threads $(OWN_FLAT_THREADS)
 
 check-skew:
 	@$(call own_check,skew,100ps,$(OWN_FLAT_TIMEOUT)) $(PYTHON_EXE) scripts/check_flat.py skew $(OWN_FLAT) \

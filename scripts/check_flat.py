@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import re
 import signal
@@ -27,7 +28,7 @@ def session(args, mode, corner, sdc):
     """One sta run with one mode and one corner loaded; its RESULT lines by kind."""
     log = args.out / f"{args.section}.{mode}.{corner}.log"
     environment = os.environ | {
-        "SECTION": args.section, "MODE": mode, "CORNER": corner, "OUT_DIR": str(args.out / "liberty" / corner),
+        "SECTION": args.section, "MODE": mode, "CORNER": corner, "OUT_DIR": str(args.out / "liberty" / f"{mode}.{corner}"),
         "TILES": str(args.tiles), "SDC": " ".join(sdc),
         "TILE_NETLIST": str(args.tile / "layout" / "final.v"), "TOP_NETLIST": str(args.top / "layout" / "final.v"),
         "TILE_SPEF": str(args.tile / "parasitics" / f"{corner}.spef"),
@@ -80,6 +81,7 @@ def main():
     parser.add_argument("--tiles", type=int, default=8)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=1, help="sessions run side by side")
     parser.add_argument("--timeout", type=float, default=3600)
     parser.add_argument("--script", type=Path, default=Path(__file__).with_name("check_flat.tcl"))
     args = parser.parse_args()
@@ -97,21 +99,23 @@ def main():
     try:
         if not modes:
             raise Unmeasured("no SDC for mode func")
-        for mode, files in modes.items():
-            for corner in args.corners:
-                found = session(args, mode, corner, files)
-                if args.section == "skew":
-                    skew, earliest, latest = found["skew"]
-                    figures.append(float(skew))
-                    print(f"{name}: {mode} {corner} {float(skew):.1f} ps, earliest {earliest}, latest {latest}")
-                    continue
-                setup, hold = (float(value) for value in found["slack"])
-                if abs(setup) == float("inf") or abs(hold) == float("inf"):
-                    raise Unmeasured(f"{mode} {corner}: no timed path (setup {setup}, hold {hold})")
-                judged = [hold] + [setup] * (corner in SETUP_CORNERS)
-                figures.append(min(judged))
-                print(f"{name}: {mode} {corner} setup {setup:.1f} ps{'' if corner in SETUP_CORNERS else ' (not judged)'}, "
-                      f"hold {hold:.1f} ps")
+        runs = [(mode, corner, files) for mode, files in modes.items() for corner in args.corners]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            futures = [pool.submit(session, args, mode, corner, files) for mode, corner, files in runs]
+        for (mode, corner, files), future in zip(runs, futures):
+            found = future.result()
+            if args.section == "skew":
+                skew, earliest, latest = found["skew"]
+                figures.append(float(skew))
+                print(f"{name}: {mode} {corner} {float(skew):.1f} ps, earliest {earliest}, latest {latest}")
+                continue
+            setup, hold = (float(value) for value in found["slack"])
+            if abs(setup) == float("inf") or abs(hold) == float("inf"):
+                raise Unmeasured(f"{mode} {corner}: no timed path (setup {setup}, hold {hold})")
+            judged = [hold] + [setup] * (corner in SETUP_CORNERS)
+            figures.append(min(judged))
+            print(f"{name}: {mode} {corner} setup {setup:.1f} ps{'' if corner in SETUP_CORNERS else ' (not judged)'}, "
+                  f"hold {hold:.1f} ps")
     except Unmeasured as problem:
         print(f"{name}: {problem}")
         print(f"CHECK {name} FAIL none {limit}")
