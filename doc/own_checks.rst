@@ -104,11 +104,13 @@ Variable                      Default
 ``OWN_TIMEOUT``               900 s for each check but the flat ones
 ``OWN_FLAT_SESSION_TIMEOUT``  3,600 s for each OpenSTA session
 ``OWN_FLAT_TIMEOUT``          14,400 s for all sessions of a flat check
+``OWN_FLAT_JOBS``             1 session at a time (each mode and corner is a session)
+``OWN_FLAT_THREADS``          2 threads in each session
 ============================  ===========================================================
 
 From the sign-off output folders the checks read ``layout/final.v``, ``parasitics/SS.spef`` and
 ``FF.spef``, ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of each level, and the bench log
-of the top. OpenROAD and OpenSTA run with two threads. Logs are kept in ``build/checks/own``.
+of the top. OpenROAD runs with two threads, and OpenSTA with ``OWN_FLAT_THREADS``. Logs are kept in ``build/checks/own``.
 
 Bad and hand-made inputs
 ------------------------
