@@ -10,6 +10,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads 4
 TILE := build/spray_tile
 TOP := build/spray_top
 VIEWS := $(TILE)/views
+TOP_VIEWS := $(TOP)/views
 CORNERS := SS TT FF
 
 PACKAGES := rtl/spray_pkg.sv rtl/spray_seed_pkg.sv
@@ -45,7 +46,7 @@ endef
 
 .PHONY: all synth floorplan place views FORCE
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-views
 .PHONY: clean-tile clean-top
 
 all: place
@@ -64,6 +65,7 @@ tile-eco: $(TILE)/5_2_eco.odb
 tile-final: $(TILE)/6_final.odb
 tile-gds: $(TILE)/6_final.gds
 tile-views: $(VIEWS)/spray_tile.lef $(foreach corner,$(CORNERS),$(VIEWS)/spray_tile_$(corner).lib)
+top-views: $(TOP_VIEWS)/spray_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/spray_top_$(corner).lib)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
@@ -219,6 +221,20 @@ endef
 
 $(eval $(call back_end,spray_tile,$(TILE),,))
 $(eval $(call back_end,spray_top,$(TOP),$(TILE)/6_final.gds,$(VIEWS)/spray_tile.lef))
+
+# the top's views for the chip top, from the routed top, one session for each corner
+
+$(TOP_VIEWS)/spray_top.stamp: $(VIEWS_FLOW) flow/spray_top/setup.tcl constraints/spray_top.func.sdc \
+  $(TOP)/6_final.stamp $(VIEWS)/spray_tile.stamp FORCE | $(TOP)/6_final.odb
+	$(stamp)
+
+$(TOP_VIEWS)/spray_top.lef: $(TOP_VIEWS)/spray_top.stamp
+	LEVEL=spray_top BUILD_DIR=$(TOP) VIEW_SOURCE=6_final CORNER=SS VIEW=lef \
+	  $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(TOP_VIEWS)/logs/lef.log
+
+$(TOP_VIEWS)/spray_top_%.lib: $(TOP_VIEWS)/spray_top.stamp
+	LEVEL=spray_top BUILD_DIR=$(TOP) VIEW_SOURCE=6_final CORNER=$* VIEW=lib \
+	  $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(TOP_VIEWS)/logs/lib_$*.log
 
 clean-tile:
 	rm -rf $(TILE)

@@ -26,13 +26,15 @@ power-sources: $(TOP)/2_floorplan.odb
 	  exit 1; \
 	fi
 
-# GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of each level
-handoff: tile-gds tile-views top-gds
+# GDS, LEF, Liberty by corner with the clock insertion delays, netlist, SPEF and the
+# constraints of each level
+handoff: tile-gds tile-views top-gds top-views
 	mkdir -p $(HANDOFF)/spray_tile $(HANDOFF)/spray_top
 	cp $(TILE)/6_final.gds $(TILE)/6_final.v $(TILE)/6_final.spef $(VIEWS)/spray_tile.lef \
-	  $(foreach corner,$(CORNERS),$(VIEWS)/spray_tile_$(corner).lib) \
+	  $(foreach corner,$(CORNERS),$(VIEWS)/spray_tile_$(corner).lib $(VIEWS)/spray_tile_$(corner).insertion.txt) \
 	  constraints/spray_tile.func.sdc constraints/spray_tile.shift.sdc $(HANDOFF)/spray_tile
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef \
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP_VIEWS)/spray_top.lef \
+	  $(foreach corner,$(CORNERS),$(TOP_VIEWS)/spray_top_$(corner).lib $(TOP_VIEWS)/spray_top_$(corner).insertion.txt) \
 	  constraints/spray_top.func.sdc constraints/spray_top.shift.sdc $(HANDOFF)/spray_top
 
 # pictures of the static IR drop that sign-off's ir check found, one for each level and rail,

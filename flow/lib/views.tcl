@@ -39,4 +39,19 @@ if {$::env(VIEW) eq "lef"} {
     estimate_parasitics -placement
   }
   write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $view_dir/${top_module}_$corner.lib
+  # The Liberty carries each clock pin's insertion delay as min_clock_tree_path and
+  # max_clock_tree_path. The port budgets count from the mean arrival at the level's own
+  # registers, which is written beside it, in ps, for the integrator to balance against.
+  if {[info exists ::clock_tree_built]} {
+    set channel [open $view_dir/${top_module}_$corner.insertion.txt w]
+    puts $channel "# $top_module, corner $corner, from $view_source: clock, mean arrival at the level's own registers (ps)"
+    foreach clock $clocks {
+      set mean [mean_clock_arrival $clock]
+      if {$mean == 0.0} {
+        error "$clock: no propagated arrival at any register"
+      }
+      puts $channel [format "%s %.1f" $clock $mean]
+    }
+    close $channel
+  }
 }
