@@ -47,10 +47,12 @@ Clocks and timing
 
 The port budgets count from the mean clock arrival at the block's port registers. The chip top
 must therefore balance its own registers against the block's clock insertion delay, from
-``clk_core`` and ``tm_clk`` to the port registers, at each corner. The figures are written with
-each release of the block's timing views and are recorded in the run records. Minimum input and
-output delays are 0, so the chip top must also hold its own hold margin at its side of each
-port.
+``clk_core`` and ``tm_clk`` to the port registers, at each corner. A file beside each corner's Liberty
+of ``spray_top`` in the hand-off gives each clock's mean arrival at the block's registers, from
+which the budgets count. The Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path``
+serve for ``tm_clk`` only: for ``clk_core`` the written maximum lies below the minimum, a fault
+of the view that is still open. Minimum input and output delays are 0, so the chip top must
+also hold its own hold margin at its side of each port.
 
 ``clk_core`` and ``tm_clk`` are asynchronous. No signal of the block crosses between them, so
 the chip top needs no crossing of its own at this block.
@@ -59,9 +61,12 @@ Power
 -----
 
 The block takes VDD and VSS from bumps on a 50 um checkerboard over its whole area, VDD where
-(*i* + *j*) is even. The chip's bump map must match it. The block's static drop at 1.25 times the
-power virus is at most 3% of the rail (1.0% in the tile, 2.0% in the top), and at most 2% at
-clock cells. The chip top's own drop to the bumps adds to these.
+(*i* + *j*) is even. The chip's bump map must match it. The specification bounds the block's
+static drop at 1.25 times the power virus to 3% of the rail (1.0% in the tile, 2.0% in the top)
+and to 2% at clock cells. The current layout does not meet these bounds. The open items of the
+block's sign-off give the measured drop for each rail and at the clock cells. Until the drop
+is within its bounds, the chip top must budget its own drop to the bumps against those
+figures and not against the bounds.
 
 Scan
 ----

@@ -166,6 +166,25 @@ R34  spray_top   9d94be1      repair stage,     +0.1      0         -89   -     
 R35  spray_tile  b2b053f      repair stage,     -27.7     -0.56     -3.0  -         -         16,427      125,836
                               threshold
                               voltages only
+R36  spray_tile  9c6c9a3      detailed place,   -0.2      -0.0002   -     -         -         15,684      118,899
+                              repair of every
+                              endpoint
+R36  spray_tile  9c6c9a3      clock tree        -46.4     -9.5      -     -         -         16,405      125,678
+R36  spray_tile  9c6c9a3      global route,     -67.8     -22       -     -         -         16,427      125,836
+                              repaired
+R36  spray_tile  9c6c9a3      repair stage,     -27.7     -0.56     -3.0  -         0         16,427      125,836
+                              threshold
+                              voltages only
+R36  spray_top   9c6c9a3      detailed place    +17.8     0         -     -         -         5,501       26,314
+R36  spray_top   9c6c9a3      clock tree        +2.3      0         -     -         -         6,448       37,944
+R36  spray_top   9c6c9a3      global route,     -29.2     -0.198    -     -         -         6,508       38,319
+                              repaired
+R36  spray_top   9c6c9a3      detailed route    -81.3     -1.8      -72   -         0         6,508       38,319
+                              (repair stage's
+                              extraction)
+R36  spray_top   9c6c9a3      repair stage,     0.0       0         -72   -         -         6,508       38,319
+                              threshold
+                              voltages only
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -303,3 +322,8 @@ loaded.
 R35 is the tile's repair stage by threshold-voltage swaps on R33's routed tile (record "The tile's
 repair stage by threshold-voltage swaps"), its written database extracted and timed in sessions
 of their own; hold at FF.
+R36 is both levels rebuilt from the committed flow on an empty build folder, the top for the
+first time against R35's tile views (record "Both levels rebuilt on an empty build folder, and
+the top's hand-off views"). Its tile rows equal R33's and R35's, the repair-stage row from the
+stage's own report of the written database (hold at FF). The top's rows are the worst of its two clocks, its routed and repair
+rows as R34's, hold at FF.
