@@ -89,7 +89,13 @@ integration notes point the chip top to the mean-arrival files.
 Not run
 -------
 
-No sign-off check ran on R36's top. Its power and IR checks need the virus run on the final
-netlist first, and they would not have ended before this run had to stop. The flat own checks (skew, flat timing) and the IR check at clock
-cells need sign-off's parasitics and voltage files of the top, so none of them ran either. The
-tile's parasitics and IR outputs above are ready for them.
+Of sign-off's checks only parasitics ran on R36's top (``--only parasitics -j 4``, pass, 924 s).
+Its power and IR checks need the virus run on the final netlist first, and they would not have
+ended before this run had to stop, so the IR check at clock cells, which reads both levels'
+voltage files, did not run either.
+
+The own skew check ran at FF alone (``make check-skew OWN_FLAT_CORNERS=FF OWN_FLAT_THREADS=4``)
+on sign-off's netlists and SPEF of R36's top and tile, every driver with a load annotated, 89,124
+registers, all clocked, in 24 minutes: ``clk_core`` skew 152.7 ps against 100 ps, from the top's
+``local_load[4]`` (earliest) to one of tile 2's in-flight count registers (latest). R32 with
+R30's tiles read 270.0 ps at FF. Skew at SS and flat timing were not run.

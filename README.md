@@ -22,8 +22,8 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
   - ir: 2.44% on VDD (at tile 6's supply pins) and 2.66% on VSS (tile 3's) against 1.6%, with the tiles counted at their own run's 80.1 mW each (0.769 W in all on VDD); R32's grid read 8.57% and 9.52% with the tiles' power left out.
   - clocks fails on port skew: `clk_core`'s port registers stand up to 50.2 ps off the mean (at FF) against 42 ps, and `tm_clk`'s up to 131.5 ps (the cell bus's free stage-1 valid register, at SS) against 45.5 ps.
   - routing, LVS, grid, macros, power (0.769 W), equiv, structure, crossings, placement, parasitics, corners, sdc, constrained and exceptions pass; levels is open on the tile's open run.
-- **Top (R36, against R35's tile views; not signed off).** Rebuilt from the committed flow on an empty build folder (record "Both levels rebuilt on an empty build folder, and the top's hand-off views"): detailed route 0 violations after seven passes (38 min 56 s at twelve threads, 36.8 GB); the repair stage swapped 585 cells in threshold voltage and changed no wire; its own timing on the extracted wires reads setup met at SS (worst 0.0 ps, TNS 0; -81.3 ps on `tm_clk` before the swaps), hold -31.9 ps at SS and -71.9 ps at FF (TNS -70.7 ns); 38,319 cells, SLVT 5.7%. `make top-views` wrote its LEF (525.096 by 656.37 um) and Liberty for SS, TT and FF, whose `clk_core` clock-tree-path values are wrong (`signoff/pending` row `top_views_clk_core_insertion`). The sign-off figures above are R34's, whose layout this run replaces; no sign-off check has run on R36's top.
-- **Not run in this state:** sign-off of R36's top (every check), the top's drc, the flat own checks (skew, flat timing; `signoff/pending` rows `skew_flat` and `timing_flat`), IR at clock cells on R36 (the last figure, 5.60%, is R34's and R33's; row `ir_clock_cells`), and a balance of the top's clock taps on extracted wires, which the repair stage has (`flow/lib/clock_balance.tcl`) but keeps off: with it, the router left 811 violations along the spine (R34).
+- **Top (R36, against R35's tile views; not signed off).** Rebuilt from the committed flow on an empty build folder (record "Both levels rebuilt on an empty build folder, and the top's hand-off views"): detailed route 0 violations after seven passes (38 min 56 s at twelve threads, 36.8 GB); the repair stage swapped 585 cells in threshold voltage and changed no wire; its own timing on the extracted wires reads setup met at SS (worst 0.0 ps, TNS 0; -81.3 ps on `tm_clk` before the swaps), hold -31.9 ps at SS and -71.9 ps at FF (TNS -70.7 ns); 38,319 cells, SLVT 5.7%. `make top-views` wrote its LEF (525.096 by 656.37 um) and Liberty for SS, TT and FF, whose `clk_core` clock-tree-path values are wrong (`signoff/pending` row `top_views_clk_core_insertion`). The sign-off figures above are R34's, whose layout this run replaces; on R36's top only sign-off's parasitics check has run (pass), and the own skew check at FF on its outputs reads 152.7 ps against 100.
+- **Not run in this state:** sign-off of R36's top (every check), the top's drc, the flat own checks but skew at FF (skew at SS, flat timing; `signoff/pending` rows `skew_flat` and `timing_flat`), IR at clock cells on R36 (the last figure, 5.60%, is R34's and R33's; row `ir_clock_cells`), and a balance of the top's clock taps on extracted wires, which the repair stage has (`flow/lib/clock_balance.tcl`) but keeps off: with it, the router left 811 violations along the spine (R34).
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 | SLVT share | at most 32% of cells | 8.24% over the routed block, eight R12 tiles and the R18 top (own check); 4.9% of the routed tile's cells (R29, 940c5cf) | own check on the R18 and R12 databases, f8d9afd; R29 flow report |
 | RTL line and branch coverage | 90% | 99.3% lines, 99.1% branches (tile); 99.4% and 99.1% (top) | sign-off coverage on the merged RTL, 39f64c9; the top again at e3edc11 |
 | mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 100% and 90% (top); the loop compare's survivor is caught by the threshold edges of `test=credits`, and the three left are reset and link-state terms that no port shows (record "Testbench, mutants and coverage") | sign-off mutants, e3edc11 |
-| `clk_core` skew, flat | at most 100 ps | 239.8 ps at SS and 270.0 ps at FF in func over 89,124 registers, earliest `u_quantize.credit_q[112]` at both; latest the top register `row_quadrant_q[4]` at SS and a register of tile 7 at FF (R32 top with R30 tiles, sign-off's netlists and SPEF; fails, `signoff/pending` row `skew_flat`); R18: 216.5 ps at SS | own check `scripts/check_flat.py skew` (func, SS and FF) on R30 and R32 sign-off outputs, 5e6685a; R18 at 6d32cde |
+| `clk_core` skew, flat | at most 100 ps | 152.7 ps at FF in func over 89,124 registers, earliest the top's `local_load[4]`, latest a register of tile 2 (R36, sign-off's netlists and SPEF; SS not run); earlier 239.8 ps at SS and 270.0 ps at FF in func over 89,124 registers, earliest `u_quantize.credit_q[112]` at both; latest the top register `row_quadrant_q[4]` at SS and a register of tile 7 at FF (R32 top with R30 tiles, sign-off's netlists and SPEF; fails, `signoff/pending` row `skew_flat`); R18: 216.5 ps at SS | own check `scripts/check_flat.py skew` (func, SS and FF) on R30 and R32 sign-off outputs, 5e6685a; R18 at 6d32cde |
 | static IR drop at clock cells | 1.6% at the virus power (2% at 1.25 times it): 1.0% for the top at the tiles' supply pins, 0.6% inside the tile | 5.60%: the top's drop at tile 2's supply pins 4.68%, at the top's own clock cells 4.08%, inside the tile at its clock cells 0.92% (fails; `signoff/pending` row `ir_clock_cells`) | own check `scripts/check_ir_clock.py` on R34's top and R33's tile sign-off outputs, bdf3d44 |
 | flat timing across the hierarchy | no negative slack in any mode and corner | never run to a figure (`signoff/pending` row `timing_flat`) | - |
 | IR drop, DRC, LVS | see the specification | tile: IR 0.59% (VDD) and 0.68% (VSS) against 0.8%, DRC and LVS pass (R30); top: IR 2.44% (VDD) and 2.66% (VSS) against 1.6% with the tiles' 80.1 mW each counted, at the tiles' supply pins, LVS and routing pass (R34, dense M8 and M9 grid); R32: 8.57% and 9.52% without the tiles' power; top DRC not run on R34 or R32 (R18's layout failed four V1 and M1 rules over 504 of 2,520 windows, since cut in the floorplan) | R30 sign-off, b96fe5f; R34 sign-off, 9d94be1; R32 sign-off, effff7b; R24 on R18 |
