@@ -24,7 +24,7 @@ SYNTH_FLOW := flow/lib/config.tcl flow/lib/synth.tcl flow/lib/clock_gate_map.v
 FLOORPLAN_FLOW := $(LIBRARY) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl flow/lib/pins.tcl \
   flow/lib/check_mode.tcl
 PLACE_FLOW := $(LIBRARY) flow/lib/place.tcl flow/lib/place_repair.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/lib/layout_image.py
-VIEWS_FLOW := $(LIBRARY) flow/lib/views.tcl
+VIEWS_FLOW := $(LIBRARY) flow/lib/views.tcl flow/lib/clock_tree_arcs.tcl
 CTS_FLOW := $(LIBRARY) flow/lib/cts.tcl flow/lib/useful_skew.tcl flow/lib/hold.tcl flow/lib/pdn.tcl
 GRT_FLOW := $(LIBRARY) flow/lib/grt.tcl flow/lib/hold.tcl flow/lib/pdn.tcl
 ROUTE_FLOW := $(LIBRARY) flow/lib/route.tcl

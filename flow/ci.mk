@@ -19,5 +19,6 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/spray_top.toml --early $(TOP)/1_synth.v -j $(CI_CORES)
 
 ci-checks: ci-flow
+	tclsh tests/cases/clock_tree_arcs_test.tcl
 	$(MAKE) check-floorplan CHECK_LEVELS=spray_tile
 	$(MAKE) check-floorplan-bad CHECK_LEVELS=spray_tile

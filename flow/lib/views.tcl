@@ -1,5 +1,7 @@
 source flow/lib/open.tcl
 
+source flow/lib/clock_tree_arcs.tcl
+
 set corner $::env(CORNER)
 set view_dir $build_dir/views
 file mkdir $view_dir
@@ -53,5 +55,7 @@ if {$::env(VIEW) eq "lef"} {
       puts $channel [format "%s %.1f" $clock $mean]
     }
     close $channel
+    # last, since it takes the derates off
+    rewrite_clock_tree_arcs $view_dir/${top_module}_$corner.lib $clocks
   }
 }
