@@ -48,10 +48,11 @@ Clocks and timing
 The port budgets count from the mean clock arrival at the block's port registers. The chip top
 must therefore balance its own registers against the block's clock insertion delay, from
 ``clk_core`` and ``tm_clk`` to the port registers, at each corner. A file beside each corner's Liberty
-of ``spray_top`` in the hand-off gives each clock's mean arrival at the block's registers, from
-which the budgets count. The Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path``
-serve for ``tm_clk`` only: for ``clk_core`` the written maximum lies below the minimum, a fault
-of the view that is still open. Minimum input and output delays are 0, so the chip top must
+of ``spray_top`` in the hand-off gives each clock's mean arrival at the top level's own
+registers (the tiles' registers left out, each register midway between its early and late
+arrival), from which the budgets count. The Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path`` give
+the insertion delay to the earliest and the latest register of the block, those inside the
+tiles included, without derates. Minimum input and output delays are 0, so the chip top must
 also hold its own hold margin at its side of each port.
 
 ``clk_core`` and ``tm_clk`` are asynchronous. No signal of the block crosses between them, so

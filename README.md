@@ -72,7 +72,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make signoff-tile`, `make signoff-top` | one level's GDS and its `signoff run` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks (SLVT share, skew, utilization, channels, load latency, IR at clock cells, flat timing) on the final databases and sign-off's outputs, and each check on its bad inputs |
 | `make sims`, `make sims-bad` | the scan shift simulation through every chain of both levels and the four-state simulation, and each on its bad input |
-| `make top-views` | the top's LEF and its Liberty for SS, TT and FF from the routed top (one session a corner), each Liberty with the clock pins' insertion delays (`min_clock_tree_path`, `max_clock_tree_path`) and a file beside it with each clock's mean arrival at the level's registers; the tile's views carry the same |
+| `make top-views` | the top's LEF and its Liberty for SS, TT and FF from the routed top (one session a corner), each Liberty with the clock pins' insertion delays to the earliest and latest register, the tiles' own included (`min_clock_tree_path`, `max_clock_tree_path`, written again by `flow/lib/clock_tree_arcs.tcl`, since OpenSTA's `write_timing_model` leaves the tiles' trees out of the maximum), and a file beside it with each clock's mean arrival at the level's own registers; the tile's views carry the same |
 | `make handoff` | GDS, LEF, Liberty by corner with the insertion delays, netlist, SPEF and constraints of both levels in `build/handoff/` |
 
 `build/` holds every output and is not committed. CI runs `.ci/run`, which calls `make -j2 ci`.
