@@ -86,16 +86,94 @@ corner; it is close to the arrival at the tiles' clock pins, so the writer seems
 the tiles' own trees, but that was not checked. The fault is listed as an open item, and the
 integration notes point the chip top to the mean-arrival files.
 
-Not run
--------
+Sign-off
+--------
 
-Of sign-off's checks only parasitics ran on R36's top (``--only parasitics -j 4``, pass, 924 s).
-Its power and IR checks need the virus run on the final netlist first, and they would not have
-ended before this run had to stop, so the IR check at clock cells, which reads both levels'
-voltage files, did not run either.
+``signoff run signoff/spray_tile.toml --record -j 4`` ran on R36's tile at a28d0d6, every check,
+both modes, in 2 h 2 min beside the top's runs below. Verdict SIGNOFF OPEN: 25 checks pass,
+size and slack are open, with R35's figures to the digit (setup -27.7 ps at SS in func over 79
+of 21,212 endpoints, TNS -0.56 ns; hold -3.0 ps at FF on 9 endpoints; IR 0.674% on VSS against
+0.8%; 80.26 mW), so ``runs/signoff.csv`` came out unchanged. DRC passes (66 of 330 windows), as
+do LVS, gatesim, rtl, mutants and clocks.
 
-The own skew check ran at FF alone (``make check-skew OWN_FLAT_CORNERS=FF OWN_FLAT_THREADS=4``)
-on sign-off's netlists and SPEF of R36's top and tile, every driver with a load annotated, 89,124
-registers, all clocked, in 24 minutes: ``clk_core`` skew 152.7 ps against 100 ps, from the top's
-``local_load[4]`` (earliest) to one of tile 2's in-flight count registers (latest). R32 with
-R30's tiles read 270.0 ps at FF. Skew at SS and flat timing were not run.
+The top's run at a28d0d6, with every check but drc, rtl, levels and the function checks (bench,
+coverage, mutants, gatesim), ran twice beside the tile's and was stopped both times by the
+kernel's out-of-memory killer, which took sign-off's own process: at 5 minutes, while two
+scratch sessions of the views script (5 GB each) also ran, and at 87 minutes, after every check but
+ir and routing had ended, when the machine's 47 GB were in use. ``--only ir,routing -j 6`` then
+ran alone in a folder of its own (``build/signoff/spray_top_ir``, 52 min, of which ir 37 min
+with its own power run). ``--only levels`` ran after
+the tile's whole run.
+
+=============  ========  ================================================================
+Check          Result    Figures
+=============  ========  ================================================================
+slack          open      setup met at SS (0.0 ps), TT (+110.1 ps) and FF (+161.6 ps) in
+                         func, and in shift; hold -33.9 ps at SS (317 of 12,926
+                         endpoints, ``rl_load[191]`` into ``u_loads.remote_q[191]``),
+                         -32.7 ps at TT (1,442, ``ing2_valid[0]`` into tile 2) and -69.5 ps
+                         at FF (2,101, TNS -58.35 ns, ``ing2_valid[0]`` into tile 2), in
+                         func and shift
+clocks         open      port skew: ``clk_core`` 50.4 ps at TT and 56.6 ps at FF against
+                         42 ps (2 of 1,044 port registers over at each, ``bc_load[1023]``
+                         late; SS within); ``tm_clk`` 121.2 ps at SS, 106.9 ps at TT and
+                         97.3 ps at FF against 45.5 ps (2, 2 and 1 of 2,050 over, the cell
+                         bus's free stage-1 valid register ``u_cellbus.valid1_q`` early)
+electrical     open      slew over 0.32 ns on 13 pins at SS (worst 0.348 ns at
+                         ``cr_bytes[173]``'s D pin) and 9 at FF (worst 0.323 ns at
+                         ``u_loads.remote_q[155]``'s scan enable), func and shift
+routing        pass      no open or short, the technology LEF's rules hold
+ir             open      2.45% on VDD (17.1 mV at tile 6's supply pins, 412.6, 244.0 um)
+                         and 2.66% on VSS (18.6 mV at tile 3's, 112.5, 84.5 um) against
+                         1.6%, as R34's on the same grid
+levels         open      the tile's whole run reads SIGNOFF OPEN
+others         pass      lock, design, size, structure, equiv, crossings, placement, lvs,
+                         parasitics, corners, grid, power, macros, exceptions,
+                         constrained, sdc
+=============  ========  ================================================================
+
+Against R34 (R33's tile views), hold at FF is 16 ps better and the port skew of ``tm_clk`` at FF
+is over the limit on one register where R34 had 1,138.
+
+The top's views again
+---------------------
+
+The ``clk_core`` fault above comes from OpenSTA's ``write_timing_model``: it picks each clock's
+earliest and latest register by the latency with a hardened block's own insertion delay, but
+writes only the delay up to the block's clock pin. With derates off, ``report_clock_latency
+-include_internal_latency`` on the routed top at FF gives 377.2 ps to the earliest register
+(the top's ``local_load[4]``), the value written, and 541.4 ps to the latest, 333.3 ps to tile 2's
+clock pin plus the tile's own 208.1 ps, of which only the 333.3 ps was written.
+``flow/lib/clock_tree_arcs.tcl`` now writes the four clock-tree values of each clock again from
+that report, and leaves a value within 1 fs of the model's as it is. ``make top-views`` then
+gave:
+
+======  ==============================  ==============================
+Corner  clk_core tree path, min / max   tm_clk tree path, min / max
+        (rise, ps)                      (rise, ps)
+======  ==============================  ==============================
+SS      631.5 / 782.6                   451.3 / 614.7
+TT      468.5 / 627.1                   338.4 / 494.3
+FF      377.2 / 541.4                   277.9 / 427.4
+======  ==============================  ==============================
+
+The tile's LEF and three Liberty files, written again first (the views' flow changed), came out
+byte-equal, as did the top's LEF, its ``tm_clk`` arcs and the mean-arrival files.
+``tests/cases/clock_tree_arcs_test.tcl`` runs the rewrite on toy inputs in plain tclsh: the good
+case rewrites the maximum and keeps the rest, and seven bad ones (an arc missing, the clock pin
+missing, a negative-unate arc, a report without a total, an inverted clock, an unparsed figure,
+a maximum below the minimum) each stop with their error.
+
+Own checks
+----------
+
+``make check-ir-clock OWN_SIGNOFF_TOP=build/signoff/spray_top_ir`` on the outputs of the two
+runs above (37 s): 5.61% against 1.6%; the top's drop at tile 2's supply pins 4.69% against its
+1.0% share, at its own 1,125 clock cells 4.11% (a cell-bus stage-1 clock buffer), and inside the
+tile at its 2,810 clock cells 0.92% against its 0.6% share. R34 with R33 read 5.60%.
+
+The own skew check ran at FF alone before the sign-off runs (``make check-skew
+OWN_FLAT_CORNERS=FF OWN_FLAT_THREADS=4``) on sign-off's netlists and SPEF of R36's top and tile,
+every driver with a load annotated, 89,124 registers, all clocked, in 24 minutes: ``clk_core``
+skew 152.7 ps against 100 ps, from the top's ``local_load[4]`` (earliest) to one of tile 2's
+in-flight count registers (latest). R32 with R30's tiles read 270.0 ps at FF.

@@ -185,6 +185,9 @@ R36  spray_top   9c6c9a3      detailed route    -81.3     -1.8      -72   -     
 R36  spray_top   9c6c9a3      repair stage,     0.0       0         -72   -         -         6,508       38,319
                               threshold
                               voltages only
+R36  spray_tile  a28d0d6      sign-off SS,      -27.7     -0.56     -3.0  -         0         16,427      125,836
+                              whole run
+R36  spray_top   a28d0d6      sign-off SS       0.0       0         -69   -         -         6,508       38,319
 ===  ==========  ===========  ================  ========  ========  ====  ========  ========  ==========  ======
 
 Areas are standard-cell areas. The cell counts of R01, R02 and R06 are after technology mapping,
@@ -326,4 +329,5 @@ R36 is both levels rebuilt from the committed flow on an empty build folder, the
 first time against R35's tile views (record "Both levels rebuilt on an empty build folder, and
 the top's hand-off views"). Its tile rows equal R33's and R35's, the repair-stage row from the
 stage's own report of the written database (hold at FF). The top's rows are the worst of its two clocks, its routed and repair
-rows as R34's, hold at FF.
+rows as R34's, hold at FF. Its sign-off rows are sign-off's own slack at SS in func (the
+top's run without drc, hold at FF), the tile's DRC count from sign-off's drc check.

@@ -15,15 +15,16 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 
 **The design is not signed off.**
 
-- **Tile (R35, b2b053f; rebuilt to the cell from the committed flow as R36).** R33's routed tile (rebuilt from its RTL, equal to R30 to the cell) through the repair stage, which now changes only threshold voltages, so that no wire is routed again: 2,115 cells to SLVT on failing setup paths and 605 to slower twins on short hold paths, registers and clock gates left alone (record "The tile's repair stage by threshold-voltage swaps"). Its whole sign-off run (`--record`, every check, both modes, 1 h 45 min) reads SIGNOFF OPEN with 25 checks passing; IR 0.59% (VDD) and 0.67% (VSS) against 0.8%, 80.3 mW; DRC, LVS, electrical, clocks and gatesim pass. Open on `signoff/pending`: slack (setup -27.7 ps at SS in func over 79 endpoints, TNS -0.56 ns, through the in-flight count's update; hold -3.0 ps at FF on 9 endpoints, TNS -8.3 ps) and size (114,720 cells against 78,000). R33 missed setup by 100.9 ps (TNS -7.6 ns).
-- **Top (R34, 9d94be1).** Against R33's tile views, with c97cbc6's clock tree and M8 and M9 pairs of 2 um every 6.25 um (record "The top with a dense M8 and M9 grid against R33's tile"). Routed with no violation (nine passes, 52 minutes at twelve threads); the repair stage swapped 341 cells in threshold voltage. Sign-off (`--only`, every check but drc, rtl and the function checks, whose last top runs passed on this RTL):
-  - slack: setup met at every corner; hold -30.4 ps at SS (277 endpoints), -44.2 ps at TT (1,487) and -85.5 ps at FF (1,872, TNS -66.3 ns), func and shift, at the tiles' inputs and the remote-load inputs. The routed taps spread over 47 ps at SS but 141 ps at FF, the tiles' taps latest at FF, since the tiles' branches (trunk wire and the tile's own tree) slow less from FF to SS than the registers' buffers do.
-  - electrical: 23 slew pins at SS (worst 0.359 ns at `cr_bytes[195]`'s D pin), 1 at TT.
-  - ir: 2.44% on VDD (at tile 6's supply pins) and 2.66% on VSS (tile 3's) against 1.6%, with the tiles counted at their own run's 80.1 mW each (0.769 W in all on VDD); R32's grid read 8.57% and 9.52% with the tiles' power left out.
-  - clocks fails on port skew: `clk_core`'s port registers stand up to 50.2 ps off the mean (at FF) against 42 ps, and `tm_clk`'s up to 131.5 ps (the cell bus's free stage-1 valid register, at SS) against 45.5 ps.
-  - routing, LVS, grid, macros, power (0.769 W), equiv, structure, crossings, placement, parasitics, corners, sdc, constrained and exceptions pass; levels is open on the tile's open run.
-- **Top (R36, against R35's tile views; not signed off).** Rebuilt from the committed flow on an empty build folder (record "Both levels rebuilt on an empty build folder, and the top's hand-off views"): detailed route 0 violations after seven passes (38 min 56 s at twelve threads, 36.8 GB); the repair stage swapped 585 cells in threshold voltage and changed no wire; its own timing on the extracted wires reads setup met at SS (worst 0.0 ps, TNS 0; -81.3 ps on `tm_clk` before the swaps), hold -31.9 ps at SS and -71.9 ps at FF (TNS -70.7 ns); 38,319 cells, SLVT 5.7%. `make top-views` wrote its LEF (525.096 by 656.37 um) and Liberty for SS, TT and FF, whose `clk_core` clock-tree-path values are wrong (`signoff/pending` row `top_views_clk_core_insertion`). The sign-off figures above are R34's, whose layout this run replaces; on R36's top only sign-off's parasitics check has run (pass), and the own skew check at FF on its outputs reads 152.7 ps against 100.
-- **Not run in this state:** sign-off of R36's top (every check), the top's drc, the flat own checks but skew at FF (skew at SS, flat timing; `signoff/pending` rows `skew_flat` and `timing_flat`), IR at clock cells on R36 (the last figure, 5.60%, is R34's and R33's; row `ir_clock_cells`), and a balance of the top's clock taps on extracted wires, which the repair stage has (`flow/lib/clock_balance.tcl`) but keeps off: with it, the router left 811 violations along the spine (R34).
+- **Tile (R35, b2b053f; rebuilt to the cell from the committed flow as R36).** R33's routed tile (rebuilt from its RTL, equal to R30 to the cell) through the repair stage, which now changes only threshold voltages, so that no wire is routed again: 2,115 cells to SLVT on failing setup paths and 605 to slower twins on short hold paths, registers and clock gates left alone (record "The tile's repair stage by threshold-voltage swaps"). Its whole sign-off run (`--record`, every check, both modes, 1 h 45 min) reads SIGNOFF OPEN with 25 checks passing, and R36's whole run (2 h 2 min) gave the same verdict and figures to the digit; IR 0.59% (VDD) and 0.67% (VSS) against 0.8%, 80.3 mW; DRC, LVS, electrical, clocks and gatesim pass. Open on `signoff/pending`: slack (setup -27.7 ps at SS in func over 79 endpoints, TNS -0.56 ns, through the in-flight count's update; hold -3.0 ps at FF on 9 endpoints, TNS -8.3 ps) and size (114,720 cells against 78,000). R33 missed setup by 100.9 ps (TNS -7.6 ns).
+- **Top (R36, a28d0d6, against R35's tile views).** Rebuilt from the committed flow on an empty build folder (record "Both levels rebuilt on an empty build folder, and the top's hand-off views"): detailed route 0 violations after seven passes (38 min 56 s at twelve threads, 36.8 GB); the repair stage swapped 585 cells in threshold voltage and changed no wire; 38,319 cells, SLVT 5.7%. Sign-off (`--only`, every check but drc, rtl, levels and the function checks; ir and routing in a run of their own, since the out-of-memory killer stopped the first beside the tile's whole run):
+  - slack: setup met at every corner (0.0 ps at SS); hold -33.9 ps at SS (317 endpoints), -32.7 ps at TT (1,442) and -69.5 ps at FF (2,101, TNS -58.35 ns), func and shift, at the tiles' inputs and the remote-load inputs. The tiles' clock taps are latest at FF, since the tiles' branches (trunk wire and the tile's own tree) slow less from FF to SS than the registers' buffers do, and the repair stage, which changes only threshold voltages, found no cell to slow on 3,448 of 3,480 hold paths under 10 ps.
+  - clocks fails on port skew: `clk_core`'s port registers stand up to 56.6 ps off the mean (at FF, 2 of 1,044) against 42 ps, and `tm_clk`'s up to 121.2 ps (the cell bus's free stage-1 valid register, at SS, 2 of 2,050) against 45.5 ps.
+  - electrical: 13 slew pins at SS (worst 0.348 ns at `cr_bytes[173]`'s D pin), 9 at FF.
+  - ir: 2.45% on VDD (at tile 6's supply pins) and 2.66% on VSS (tile 3's) against 1.6%, with the tiles counted at their own run's power, as R34's on the same grid.
+  - routing, LVS, grid, macros, power, equiv, structure, crossings, placement, parasitics, corners, sdc, constrained and exceptions pass; levels is open on the tile's open run.
+  - `make top-views` writes its LEF (525.096 by 656.37 um) and Liberty for SS, TT and FF; `clk_core`'s clock-tree arcs span 631.5 to 782.6 ps at SS and 377.2 to 541.4 ps at FF (rise), the tiles' registers included.
+  - R34 (R33's tile views, the same grid) read hold -85.5 ps at FF and `tm_clk` port skew over the limit on 1,138 registers at FF.
+- **Not run in this state:** the top's drc (`signoff/pending` row `spray_top:drc`), rtl and gatesim on R36's top (the top's bench, coverage and mutants run in CI on this RTL), the flat own checks but skew at FF (skew at SS and flat timing; rows `skew_flat` and `timing_flat`), and a balance of the top's clock taps on extracted wires, which the repair stage has (`flow/lib/clock_balance.tcl`) but keeps off: with it, the router left 811 violations along the spine (R34). Own check ir-clock on R36: 5.61% against 1.6% (row `ir_clock_cells`); no IR ECO has been made.
 
 ## Targets and results
 
@@ -38,8 +39,8 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 | `clk_core` and `tm_clk` setup at SS, top, at placement | -42 and -45 ps or better | both met: `clk_core` +24.9 ps, `tm_clk` +18.2 ps, 26,434 cells, SLVT 0.0%, with a load broadcast register per tile row, against views of R25's tile with its clock tree and hold repair; +0.7 ps with one broadcast register for all tiles, 27,489 cells, SLVT 0.8% (views of main's tile with a scratch clock tree); -84.9 ps, TNS -2.4 ns before the credit registers moved toward their tiles. Against R12's routed tile: -113.8 ps on one endpoint (`scan_out[49]`, since bounded at 200 ps), `tm_clk` +171.9 ps | R26, eaf6055; R23, 29f165e; R20, 3d5973a; R17, 1bc4976 |
 | `clk_core` and `tm_clk` setup at SS, top, after the clock tree | - | R32 (SLVT trunk, views of R30's routed tile): `clk_core` +12.0 ps, `tm_clk` +78.1 ps, hold -7.6 ps at FF, 43,750 cells, SLVT 1.9%, latency about 590 ps (R31: about 750). both met: `clk_core` +0.2 ps (an egress-state port into its register), `tm_clk` +75.4 ps; hold -26.0 ps at FF (`ing3_tx_ready` into tile 3) after 18,317 hold buffers; 45,861 cells, SLVT 1.4%, against views of R25's tile. With one broadcast register for all eight tiles: -99.6 ps, TNS -23.2 ns, `tm_clk` -20.0 ps (R23). Against R12's routed tile: -159.4 ps, TNS -2.3 ns, `tm_clk` +101.8 ps; hold -1.6 ps after 16,011 hold buffers | R32, effff7b; R26, eaf6055; R23, 7c06fb6; R17, 8b1ade9 |
 | global-route overflow, top | 0 | 0 (R32, effff7b: after repair `clk_core` -13.9 ps, TNS -26 ps, `tm_clk` +140.9 ps, hold -35.8 ps at FF, 44,133 cells, SLVT 2.1%). 0 with a load broadcast register per tile row, against R25's tile views; after the stage's repair `clk_core` -18.2 ps, TNS -2.3 ns (egress-state ports into their input registers), `tm_clk` +84.0 ps, hold -88.3 ps at FF (ready inputs into the tiles, not repaired at this stage), 46,234 cells, SLVT 3.1%. Against R12's tile: 0; `clk_core` -157.8 ps, TNS -2.5 ns, `tm_clk` -1.8 ps, 43,371 cells, SLVT 2.0% | R32, effff7b; R26, ff8b0de; R17, 0b89fa5 |
-| setup and hold, top, routed, sign-off | not negative at SS, TT and FF | R34 (R33's tile views, dense grid, threshold-voltage repair): setup met at every corner; hold -30.4 ps (SS), -44.2 ps (TT), -85.5 ps (FF, 1,872 endpoints, TNS -66.3 ns) at the tiles' inputs; clocks' port skew fails (`clk_core` 50.2 ps against 42, `tm_clk` 131.5 ps against 45.5). R32: setup -5.4 ps at SS (5 endpoints, TNS -15.1 ps), `tm_clk` met; hold -43.6 ps (SS), -89.4 ps (TT), -134.7 ps (FF, 1,570 endpoints) at the tiles' inputs and the credit-return inputs, against R30's tile views. R18 (R12's tile): setup -153.5 ps, hold -46.4 ps (SS) | R34 sign-off without drc, 9d94be1; R32 sign-off without drc, effff7b; R18 sign-off, f8d9afd |
-| detailed-routing violations, top | 0 | 0 after nine passes (52 min at twelve threads, 36.0 GB; R34, d37f03f); 0 after eight passes (44 min at eight threads, 31.2 GB); R18: 34 M2 spacing markers after 16 passes | R32, effff7b; R18, f487f9a |
+| setup and hold, top, routed, sign-off | not negative at SS, TT and FF | R36 (R35's tile views, the same grid and repair): setup met at every corner (0.0 ps at SS); hold -33.9 ps (SS, 317 endpoints), -32.7 ps (TT, 1,442), -69.5 ps (FF, 2,101, TNS -58.35 ns) at the tiles' inputs; clocks' port skew fails (`clk_core` 56.6 ps at FF against 42, `tm_clk` 121.2 ps at SS against 45.5). R34 (R33's tile views, dense grid, threshold-voltage repair): setup met at every corner; hold -30.4 ps (SS), -44.2 ps (TT), -85.5 ps (FF, 1,872 endpoints, TNS -66.3 ns) at the tiles' inputs; clocks' port skew fails (`clk_core` 50.2 ps against 42, `tm_clk` 131.5 ps against 45.5). R32: setup -5.4 ps at SS (5 endpoints, TNS -15.1 ps), `tm_clk` met; hold -43.6 ps (SS), -89.4 ps (TT), -134.7 ps (FF, 1,570 endpoints) at the tiles' inputs and the credit-return inputs, against R30's tile views. R18 (R12's tile): setup -153.5 ps, hold -46.4 ps (SS) | R36 sign-off without drc, a28d0d6; R34 sign-off without drc, 9d94be1; R32 sign-off without drc, effff7b; R18 sign-off, f8d9afd |
+| detailed-routing violations, top | 0 | 0 after seven passes (38 min 56 s at twelve threads, 36.8 GB; R36, 9c6c9a3); 0 after nine passes (52 min at twelve threads, 36.0 GB; R34, d37f03f); 0 after eight passes (44 min at eight threads, 31.2 GB); R18: 34 M2 spacing markers after 16 passes | R32, effff7b; R18, f487f9a |
 | descriptors per cycle, lowest tile, virus | 2.0 | 2.000 | bench `test=virus`, e189e4c |
 | egress state to tile load registers | at most 6 cycles | 4 cycles | bench `test=load_latency`, e189e4c |
 | own sprays to in-flight counts | 1 cycle | 1 cycle (model comparison) | every bench run, e189e4c |
@@ -51,10 +52,10 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 | RTL line and branch coverage | 90% | 99.3% lines, 99.1% branches (tile); 99.4% and 99.1% (top) | sign-off coverage on the merged RTL, 39f64c9; the top again at e3edc11 |
 | mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 100% and 90% (top); the loop compare's survivor is caught by the threshold edges of `test=credits`, and the three left are reset and link-state terms that no port shows (record "Testbench, mutants and coverage") | sign-off mutants, e3edc11 |
 | `clk_core` skew, flat | at most 100 ps | 152.7 ps at FF in func over 89,124 registers, earliest the top's `local_load[4]`, latest a register of tile 2 (R36, sign-off's netlists and SPEF; SS not run); earlier 239.8 ps at SS and 270.0 ps at FF in func over 89,124 registers, earliest `u_quantize.credit_q[112]` at both; latest the top register `row_quadrant_q[4]` at SS and a register of tile 7 at FF (R32 top with R30 tiles, sign-off's netlists and SPEF; fails, `signoff/pending` row `skew_flat`); R18: 216.5 ps at SS | own check `scripts/check_flat.py skew` (func, SS and FF) on R30 and R32 sign-off outputs, 5e6685a; R18 at 6d32cde |
-| static IR drop at clock cells | 1.6% at the virus power (2% at 1.25 times it): 1.0% for the top at the tiles' supply pins, 0.6% inside the tile | 5.60%: the top's drop at tile 2's supply pins 4.68%, at the top's own clock cells 4.08%, inside the tile at its clock cells 0.92% (fails; `signoff/pending` row `ir_clock_cells`) | own check `scripts/check_ir_clock.py` on R34's top and R33's tile sign-off outputs, bdf3d44 |
+| static IR drop at clock cells | 1.6% at the virus power (2% at 1.25 times it): 1.0% for the top at the tiles' supply pins, 0.6% inside the tile | 5.61%: the top's drop at tile 2's supply pins 4.69%, at the top's own clock cells 4.11%, inside the tile at its clock cells 0.92% (fails; `signoff/pending` row `ir_clock_cells`); R34 with R33: 5.60% | own check `scripts/check_ir_clock.py` on R36's sign-off outputs of both levels, a28d0d6; R34 and R33, bdf3d44 |
 | flat timing across the hierarchy | no negative slack in any mode and corner | never run to a figure (`signoff/pending` row `timing_flat`) | - |
-| IR drop, DRC, LVS | see the specification | tile: IR 0.59% (VDD) and 0.68% (VSS) against 0.8%, DRC and LVS pass (R30); top: IR 2.44% (VDD) and 2.66% (VSS) against 1.6% with the tiles' 80.1 mW each counted, at the tiles' supply pins, LVS and routing pass (R34, dense M8 and M9 grid); R32: 8.57% and 9.52% without the tiles' power; top DRC not run on R34 or R32 (R18's layout failed four V1 and M1 rules over 504 of 2,520 windows, since cut in the floorplan) | R30 sign-off, b96fe5f; R34 sign-off, 9d94be1; R32 sign-off, effff7b; R24 on R18 |
-| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack (-27.7 ps, -3.0 ps hold) and size are open on `signoff/pending` (R35, b2b053f, the whole run with `--record`, 1 h 45 min). R33: the same 25 (R33, the whole run with `--record`, 1 h 34 min). R30's run was stopped in the timing audit; R29's read SIGNOFF FAIL on pending rows, then removed | R35 sign-off, b2b053f; R33 sign-off, 7cbb862; R30, b96fe5f; R29, 940c5cf |
+| IR drop, DRC, LVS | see the specification | tile: IR 0.59% (VDD) and 0.68% (VSS) against 0.8%, DRC and LVS pass (R30); top: IR 2.45% (VDD) and 2.66% (VSS) against 1.6% with each tile counted at its own run's power, at the tiles' supply pins, LVS and routing pass (R36; R34 on the same dense M8 and M9 grid read 2.44% and 2.66%); R32: 8.57% and 9.52% without the tiles' power; top DRC not run on R36, R34 or R32 (R18's layout failed four V1 and M1 rules over 504 of 2,520 windows, since cut in the floorplan) | R30 sign-off, b96fe5f; R36 sign-off, a28d0d6; R34 sign-off, 9d94be1; R32 sign-off, effff7b; R24 on R18 |
+| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack (-27.7 ps, -3.0 ps hold) and size are open on `signoff/pending` (R35, b2b053f, the whole run with `--record`, 1 h 45 min; R36's whole run with `--record` at a28d0d6 the same to the digit, 2 h 2 min). R33: the same 25 (R33, the whole run with `--record`, 1 h 34 min). R30's run was stopped in the timing audit; R29's read SIGNOFF FAIL on pending rows, then removed | R35 sign-off, b2b053f; R33 sign-off, 7cbb862; R30, b96fe5f; R29, 940c5cf |
 
 ## Use
 
