@@ -75,6 +75,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make sims`, `make sims-bad` | the scan shift simulation through every chain of both levels and the four-state simulation, and each on its bad input |
 | `make top-views` | the top's LEF and its Liberty for SS, TT and FF from the routed top (one session a corner), each Liberty with the clock pins' insertion delays to the earliest and latest register, the tiles' own included (`min_clock_tree_path`, `max_clock_tree_path`, written again by `flow/lib/clock_tree_arcs.tcl`, since OpenSTA's `write_timing_model` leaves the tiles' trees out of the maximum), and a file beside it with each clock's mean arrival at the level's own registers; the tile's views carry the same |
 | `make handoff` | GDS, LEF, Liberty by corner with the insertion delays, netlist, SPEF and constraints of both levels in `build/handoff/` |
+| `tclsh tests/cases/clock_tree_arcs_test.tcl` | the views' rewrite of the clock-tree arcs on toy Liberty files and latency reports, one good case and seven bad ones that must stop with their error; CI runs it |
 
 `build/` holds every output and is not committed. CI runs `.ci/run`, which calls `make -j2 ci`.
 
