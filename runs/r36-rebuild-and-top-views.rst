@@ -1,5 +1,5 @@
 Both levels rebuilt on an empty build folder, and the top's hand-off views
-=========================================================================
+==========================================================================
 
 R36 built the tile and then the top from the committed flow (9c6c9a3 and the views change that
 follows it) on an empty build folder, since the build folder of R33 to R35 was not on this
@@ -177,3 +177,29 @@ OWN_FLAT_CORNERS=FF OWN_FLAT_THREADS=4``) on sign-off's netlists and SPEF of R36
 every driver with a load annotated, 89,124 registers, all clocked, in 24 minutes: ``clk_core``
 skew 152.7 ps against 100 ps, from the top's ``local_load[4]`` (earliest) to one of tile 2's
 in-flight count registers (latest). R32 with R30's tiles read 270.0 ps at FF.
+
+``make check-flat-timing OWN_FLAT_THREADS=12`` then ran alone on the sign-off outputs of both
+levels (the tile's whole run and the top's run stopped at 87 minutes, whose netlist and SPEF
+were complete): one OpenSTA session for each mode and corner, the top's and each tile's SPEF
+read, every driver with a load annotated, 89,124 registers, all clocked; 21 to 33 minutes a
+session (1 h 45 min in all), most of it reading, and 38 GB. Verdict FAIL:
+
+======  ======  =====================================  ==================================================
+Mode    Corner  Setup (ps)                             Hold (ps), worst endpoint
+======  ======  =====================================  ==================================================
+func    SS      -27.7, the tile's own in-flight        -7.4, ``rl_load[191]`` into ``u_loads.remote_q[191]``;
+                count path (reported: tiles 5, 0, 7)   -4.4, ``cb_in_data[590]`` into the cell bus
+func    FF      +99.0 (not judged)                     -14.7, ``ing2_valid[0]`` into tile 2's input
+                                                       register; -5.6 at the cell bus's inputs
+shift   SS      +421.7                                 -7.4, ``rl_load[191]``, as in func
+shift   FF      +461.7 (not judged)                    -14.7, ``ing2_valid[0]`` into tile 2, as in func
+======  ======  =====================================  ==================================================
+
+The hold misses at the top's inputs are smaller than the top's own sign-off reads (-33.9 ps at
+SS and -69.5 ps at FF on the same paths). In the flat sessions the SDC's mean clock arrival, from
+which the port budgets count, is taken over every register of the block, the tiles' too; in the
+top's own sign-off the hardened tiles are left out of it (as read in sign-off's SDC helper), so
+the two budgets start from different points. The cause of the rest of the difference was not
+traced. Each session reports the three worst paths of each path group, so how many endpoints
+miss, and whether any lie inside the tiles, was not read.
+

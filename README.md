@@ -24,7 +24,7 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
   - routing, LVS, grid, macros, power, equiv, structure, crossings, placement, parasitics, corners, sdc, constrained and exceptions pass; levels is open on the tile's open run.
   - `make top-views` writes its LEF (525.096 by 656.37 um) and Liberty for SS, TT and FF; `clk_core`'s clock-tree arcs span 631.5 to 782.6 ps at SS and 377.2 to 541.4 ps at FF (rise), the tiles' registers included.
   - R34 (R33's tile views, the same grid) read hold -85.5 ps at FF and `tm_clk` port skew over the limit on 1,138 registers at FF.
-- **Not run in this state:** the top's drc (`signoff/pending` row `spray_top:drc`), rtl and gatesim on R36's top (the top's bench, coverage and mutants run in CI on this RTL), the flat own checks but skew at FF (skew at SS and flat timing; rows `skew_flat` and `timing_flat`), and a balance of the top's clock taps on extracted wires, which the repair stage has (`flow/lib/clock_balance.tcl`) but keeps off: with it, the router left 811 violations along the spine (R34). Own check ir-clock on R36: 5.61% against 1.6% (row `ir_clock_cells`); no IR ECO has been made.
+- **Not run in this state:** the top's drc (`signoff/pending` row `spray_top:drc`), rtl and gatesim on R36's top (the top's bench, coverage and mutants run in CI on this RTL), the own skew check at SS (row `skew_flat`; at FF it reads 152.7 ps against 100), and a balance of the top's clock taps on extracted wires, which the repair stage has (`flow/lib/clock_balance.tcl`) but keeps off: with it, the router left 811 violations along the spine (R34). Own check ir-clock on R36: 5.61% against 1.6% (row `ir_clock_cells`); no IR ECO has been made. Own flat timing on R36 (FAIL): setup -27.7 ps at SS inside the tiles, hold -7.4 ps at SS and -14.7 ps at FF at the top's inputs (row `timing_flat`).
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 | mutants caught | 85% and 70% (control) | 96.7% and 100% (tile), 100% and 90% (top); the loop compare's survivor is caught by the threshold edges of `test=credits`, and the three left are reset and link-state terms that no port shows (record "Testbench, mutants and coverage") | sign-off mutants, e3edc11 |
 | `clk_core` skew, flat | at most 100 ps | 152.7 ps at FF in func over 89,124 registers, earliest the top's `local_load[4]`, latest a register of tile 2 (R36, sign-off's netlists and SPEF; SS not run); earlier 239.8 ps at SS and 270.0 ps at FF in func over 89,124 registers, earliest `u_quantize.credit_q[112]` at both; latest the top register `row_quadrant_q[4]` at SS and a register of tile 7 at FF (R32 top with R30 tiles, sign-off's netlists and SPEF; fails, `signoff/pending` row `skew_flat`); R18: 216.5 ps at SS | own check `scripts/check_flat.py skew` (func, SS and FF) on R30 and R32 sign-off outputs, 5e6685a; R18 at 6d32cde |
 | static IR drop at clock cells | 1.6% at the virus power (2% at 1.25 times it): 1.0% for the top at the tiles' supply pins, 0.6% inside the tile | 5.61%: the top's drop at tile 2's supply pins 4.69%, at the top's own clock cells 4.11%, inside the tile at its clock cells 0.92% (fails; `signoff/pending` row `ir_clock_cells`); R34 with R33: 5.60% | own check `scripts/check_ir_clock.py` on R36's sign-off outputs of both levels, a28d0d6; R34 and R33, bdf3d44 |
-| flat timing across the hierarchy | no negative slack in any mode and corner | never run to a figure (`signoff/pending` row `timing_flat`) | - |
+| flat timing across the hierarchy | no negative slack in any mode and corner | setup -27.7 ps at SS in func (inside the tiles, the tile's own miss); hold -7.4 ps at SS (`rl_load[191]`), -14.7 ps at FF in func (`ing2_valid[0]` into tile 2) and -14.7 ps at FF in shift (fails; `signoff/pending` row `timing_flat`) | own check `scripts/check_flat.py timing` on R36's sign-off outputs of both levels, a28d0d6 |
 | IR drop, DRC, LVS | see the specification | tile: IR 0.59% (VDD) and 0.68% (VSS) against 0.8%, DRC and LVS pass (R30); top: IR 2.45% (VDD) and 2.66% (VSS) against 1.6% with each tile counted at its own run's power, at the tiles' supply pins, LVS and routing pass (R36; R34 on the same dense M8 and M9 grid read 2.44% and 2.66%); R32: 8.57% and 9.52% without the tiles' power; top DRC not run on R36, R34 or R32 (R18's layout failed four V1 and M1 rules over 504 of 2,520 windows, since cut in the floorplan) | R30 sign-off, b96fe5f; R36 sign-off, a28d0d6; R34 sign-off, 9d94be1; R32 sign-off, effff7b; R24 on R18 |
 | sign-off verdict, tile | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack (-27.7 ps, -3.0 ps hold) and size are open on `signoff/pending` (R35, b2b053f, the whole run with `--record`, 1 h 45 min; R36's whole run with `--record` at a28d0d6 the same to the digit, 2 h 2 min). R33: the same 25 (R33, the whole run with `--record`, 1 h 34 min). R30's run was stopped in the timing audit; R29's read SIGNOFF FAIL on pending rows, then removed | R35 sign-off, b2b053f; R33 sign-off, 7cbb862; R30, b96fe5f; R29, 940c5cf |
 
