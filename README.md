@@ -16,7 +16,7 @@ manager's 1,024-bit cell bus through two register stages. The kit is ASAP7, the 
 **The design is not signed off.**
 
 - **Tile (R35, b2b053f; rebuilt to the cell from the committed flow as R36).** R33's routed tile (rebuilt from its RTL, equal to R30 to the cell) through the repair stage, which now changes only threshold voltages, so that no wire is routed again: 2,115 cells to SLVT on failing setup paths and 605 to slower twins on short hold paths, registers and clock gates left alone (record "The tile's repair stage by threshold-voltage swaps"). Its whole sign-off run (`--record`, every check, both modes, 1 h 45 min) reads SIGNOFF OPEN with 25 checks passing, and R36's whole run (2 h 2 min) gave the same verdict and figures to the digit; IR 0.59% (VDD) and 0.67% (VSS) against 0.8%, 80.3 mW; DRC, LVS, electrical, clocks and gatesim pass. Open on `signoff/pending`: slack (setup -27.7 ps at SS in func over 79 endpoints, TNS -0.56 ns, through the in-flight count's update; hold -3.0 ps at FF on 9 endpoints, TNS -8.3 ps) and size (114,720 cells against 78,000). R33 missed setup by 100.9 ps (TNS -7.6 ns).
-- **Top (R36, a28d0d6, against R35's tile views).** Rebuilt from the committed flow on an empty build folder (record "Both levels rebuilt on an empty build folder, and the top's hand-off views"): detailed route 0 violations after seven passes (38 min 56 s at twelve threads, 36.8 GB); the repair stage swapped 585 cells in threshold voltage and changed no wire; 38,319 cells, SLVT 5.7%. Sign-off (`--only`, every check but drc, rtl, levels and the function checks; ir and routing in a run of their own, since the out-of-memory killer stopped the first beside the tile's whole run):
+- **Top (R36, a28d0d6, against R35's tile views).** Rebuilt from the committed flow on an empty build folder (record "Both levels rebuilt on an empty build folder, and the top's hand-off views"): detailed route 0 violations after seven passes (38 min 56 s at twelve threads, 36.8 GB); the repair stage swapped 585 cells in threshold voltage and changed no wire; 38,319 cells, SLVT 5.7%. Sign-off (`--only`, every check but drc, rtl and the function checks; ir and routing in a run of their own, since the out-of-memory killer stopped the first beside the tile's whole run, and levels after that run):
   - slack: setup met at every corner (0.0 ps at SS); hold -33.9 ps at SS (317 endpoints), -32.7 ps at TT (1,442) and -69.5 ps at FF (2,101, TNS -58.35 ns), func and shift, at the tiles' inputs and the remote-load inputs. The tiles' clock taps are latest at FF, since the tiles' branches (trunk wire and the tile's own tree) slow less from FF to SS than the registers' buffers do, and the repair stage, which changes only threshold voltages, found no cell to slow on 3,448 of 3,480 hold paths under 10 ps.
   - clocks fails on port skew: `clk_core`'s port registers stand up to 56.6 ps off the mean (at FF, 2 of 1,044) against 42 ps, and `tm_clk`'s up to 121.2 ps (the cell bus's free stage-1 valid register, at SS, 2 of 2,050) against 45.5 ps.
   - electrical: 13 slew pins at SS (worst 0.348 ns at `cr_bytes[173]`'s D pin), 9 at FF.
